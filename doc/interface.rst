@@ -1,0 +1,306 @@
+.. ============================================================================
+.. interface.rst  Ports, formats, registers and protocol rules
+.. ============================================================================
+
+===========================
+bfc_slice interface
+===========================
+
+The slice combines the 64 antenna samples of each resource element into 16
+beams. It takes samples from the FFT stage and weights from the weight engine,
+and sends block floating point beams to the beam receiver. A byte-wide register
+ring, clocked by ``ring_clk``, carries its configuration and counters. Every
+slice of the chip receives exactly 18 PRBs of samples per symbol and 18 PRBs of
+weights per set. The PRBs beyond the carrier (273 PRBs) are sent as zeros, and
+the beam receiver discards beams whose PRB index is above 272.
+
+1. Ports
+========
+
+The following table lists every port. Directions are seen from the slice. All
+ports except the ring ports and ``ring_clk`` belong to ``clk``.
+
+======================  =====  =====  ==========================================
+Port                    Dir    Width  Function
+======================  =====  =====  ==========================================
+``clk``                 in     1      Core clock, 1.0625 GHz
+``rst_n``               in     1      Reset of the ``clk`` domain, active low
+``ring_clk``            in     1      Ring clock, 250 MHz, asynchronous to ``clk``
+``ring_rst_n``          in     1      Reset of the ``ring_clk`` domain, active low
+``test_mode``           in     1      Static; 1 bypasses the reset synchronizers
+``scan_en``             in     1      Scan shift enable; SE of every clock gate
+``scan_in``             in     9      Scan chain inputs (chain 8 is ``ring_clk``)
+``scan_out``            out    9      Scan chain outputs
+``smp_valid``           in     1      Sample beat valid
+``smp_ready``           out    1      Sample beat ready
+``smp_data``            in     96     Four subcarriers of one antenna
+``smp_first``           in     1      First beat of a symbol
+``wgt_valid``           in     1      Weight beat valid
+``wgt_ready``           out    1      Weight beat ready
+``wgt_data``            in     64     Four weights of one beam
+``wgt_first``           in     1      First beat of a weight set
+``wgt_swap``            in     1      Slot-boundary swap strobe, one cycle
+``bm_valid``            out    1      Beam beat valid
+``bm_ready``            in     1      Beam beat ready
+``bm_data``             out    64     Beam record, one quarter
+``bm_last``             out    1      Fourth beat of a beam record
+``ring_in``             in     8      Ring byte in
+``ring_in_valid``       in     1      Ring byte in valid
+``ring_in_first``       in     1      First byte of a ring frame
+``ring_out``            out    8      Ring byte out
+``ring_out_valid``      out    1      Ring byte out valid
+``ring_out_first``      out    1      First byte of a ring frame
+======================  =====  =====  ==========================================
+
+The three streams use valid/ready handshakes. A beat is transferred in a
+cycle in which valid and ready are both high at the rising edge of ``clk``.
+Once ``bm_valid`` is high, ``bm_data`` and ``bm_last`` hold until the beat is
+transferred. The slice's ready outputs do not depend combinationally on its
+valid inputs. ``wgt_swap`` is sampled in every cycle, independent of
+``wgt_valid`` and ``wgt_ready``.
+
+2. Data formats
+===============
+
+Samples and weights are two's complement. I is in the low half of each field
+and Q in the high half.
+
+2.1 Sample beat
+---------------
+
+A sample beat carries antenna ``a`` and subcarriers ``4k`` to ``4k+3`` of one
+PRB. Subcarrier ``4k+j`` is in bits ``24j+23:24j``, with I in bits
+``24j+11:24j`` and Q in bits ``24j+23:24j+12``. A PRB is 192 beats, in the
+order antenna 0 to 63, then ``k`` = 0 to 2 within each antenna. A symbol is 18
+PRBs (3,456 beats), PRB 0 first. ``smp_first`` is high on the first beat of a
+symbol and low on every other beat.
+
+2.2 Weight beat
+---------------
+
+A weight set is 4,608 beats in the order PRB (0 to 17), beam (0 to 15),
+antenna (0 to 63), with four antennas per beat. Beat ``n`` of a beam carries
+antennas ``4n`` to ``4n+3``. Antenna ``4n+i`` is in bits ``16i+15:16i``, with
+I in bits ``16i+7:16i`` and Q in bits ``16i+15:16i+8``. ``wgt_first`` is high on
+the first beat of a set.
+
+2.3 Beam record
+---------------
+
+Each beam of each PRB leaves as one 256-bit record in four beats. Beat ``j``
+carries record bits ``64j+63:64j``, and ``bm_last`` is high on beat 3. Records
+leave in the order in which the PRBs were received, beam 0 to 15 within a PRB.
+The following table gives the record layout.
+
+=============  ==============================================================
+Bits           Content
+=============  ==============================================================
+``9m+8:9m``    Mantissa ``m`` (0 to 23), 9-bit two's complement; ``m = 2c+p``
+               for subcarrier ``c`` (0 to 11) of the PRB, ``p`` = 0 for I and 1 for Q
+``219:216``    Exponent ``E`` (0 to 7)
+``223:220``    Zero
+``227:224``    Beam index (0 to 15)
+``239:228``    Zero
+``248:240``    PRB index: (PRB offset + local PRB) modulo 512
+``255:249``    Zero
+=============  ==============================================================
+
+3. Arithmetic
+=============
+
+For beam ``b`` and subcarrier ``c`` of a PRB, with sample ``s[a]`` and weight
+``w[a]`` of antenna ``a``, the slice computes the exact sum
+
+   ``y = sum over a = 0..63 of conj(w[a]) * s[a]``
+
+so that ``Re y = sum(wI*sI + wQ*sQ)`` and ``Im y = sum(wI*sQ - wQ*sI)``. Each
+part fits 27 bits. With the gain shift ``g`` (0 to 15) each part ``x`` is
+rounded half up and saturated to 16 bits:
+
+   ``r = x`` for ``g`` = 0, else ``r = floor((x + 2^(g-1)) / 2^g)``,
+   then ``r`` is limited to -32768 to 32767.
+
+A result counts as saturated when either part was limited. The 24 values of a
+beam record (12 subcarriers, I and Q) share one exponent. For each value
+``v``, ``e(v)`` is the least ``e`` in 0 to 7 with
+``-256 <= floor(v / 2^e) <= 255``. The record's exponent is the largest
+``e(v)`` of its 24 values, and each mantissa is ``floor(v / 2^E)``.
+
+4. Weight sets and the swap
+===========================
+
+4.1 Normal operation
+--------------------
+
+The slice holds two weight sets, the active set, which the combiner reads, and
+the inactive set, which loads from the weight port. The inactive set is empty,
+loading or complete. A beat with ``wgt_first`` restarts the inactive set as
+loading with one beat, whatever its state. Other beats add to a loading set,
+which becomes complete at its 4,608th beat. A beat without ``wgt_first`` is
+discarded when the inactive set is empty or complete.
+
+A ``wgt_swap`` strobe arms a swap when the inactive set is complete. Otherwise
+the strobe is dropped and the dropped-swap counter counts it. ``wgt_ready``
+is low from the cycle after an arming strobe until the swap is applied, and high
+otherwise outside reset. An armed swap is applied at the start of the first
+PRB of the first symbol whose ``smp_first`` beat is accepted after the strobe
+cycle. When the slice holds no sample beats and no PRB is in progress, an armed
+swap is applied at once instead, so a slot without samples does not block the
+next set. When a swap is applied the sets exchange roles, and the new inactive
+set is empty.
+
+4.2 Swap window
+---------------
+
+The strobe for a slot must arrive after the last beat of the previous slot's
+last symbol has been accepted, and before the cycle in which the ``smp_first``
+beat of the slot's first symbol is accepted. The slot's first symbol then uses
+the new set. A strobe in the same cycle as that ``smp_first`` beat binds to the
+following symbol. A strobe outside the window is still acted on by the rules
+above, and its symbol may then use either set.
+
+4.3 Requests that meet
+----------------------
+
+The following table gives the outcome wherever two requests meet in one cycle
+or on one resource.
+
+======================================  ==========================================
+Case                                    Outcome
+======================================  ==========================================
+Strobe and a weight beat in one cycle   The strobe acts on the state before the
+                                        beat. The beat is held and is applied to
+                                        the new inactive set after the swap.
+Strobe with the set's 4,608th beat      The set is not yet complete, so the strobe
+                                        is dropped and counted. The beat completes
+                                        the set.
+Strobe while a swap is armed            Dropped and counted; the armed swap stays.
+``wgt_first`` while a set is complete   The complete set is restarted.
+Weight read and write on bank 4         Bank 4 holds the end of set 0 and the
+                                        start of set 1. Reads and writes use
+                                        different cycles of a four-cycle frame,
+                                        so both complete and the order is free.
+Ring write during a configuration       The crossing carries the value before the
+crossing                                write, and a second crossing follows with
+                                        the new value.
+Ring write near a symbol start          The symbol uses either the old or the new
+                                        configuration, never a mixture.
+Reset during a transfer                 See section 7.
+======================================  ==========================================
+
+5. Sample framing
+=================
+
+After reset the slice has no active weight set. Until a set is active it
+accepts and discards every sample beat. Once a set is active, the first
+accepted ``smp_first`` beat frames a symbol, and the slice counts its beats.
+While framed, a beat with ``smp_first`` at any position other than the first
+beat of a symbol is a protocol error: the PRB in progress is discarded, and the
+beat starts a new symbol. A beat at the first position of a symbol without
+``smp_first`` is also a protocol error. It is discarded, as is every later beat
+until the next ``smp_first``. Each protocol error increments the sample-error
+counter. Complete PRBs already held are always processed.
+
+6. Throughput and timing
+========================
+
+A PRB takes exactly 1,536 cycles of the combiner. The slice starts a PRB when
+its 192 beats are held and the compressor bank that it will fill is empty,
+and it starts the next PRB in the cycle after the previous one ends. At full
+rate the first beam beats of two consecutive symbols are 27,648 cycles apart.
+The slice holds two PRBs of samples. It accepts one sample beat, one weight
+beat and sends one beam beat per cycle at most.
+
+The configuration (gain shift and PRB offset) in use is sampled when the first
+PRB of a symbol starts and holds for the whole symbol.
+
+7. Resets
+=========
+
+Both resets are asynchronous inputs. Each is synchronized to its clock for
+assertion and for release by two flip-flops, so the ports change only on a
+clock edge. The internal reset of a domain starts at the second rising edge
+of its clock after the reset input falls, and ends at the second rising edge
+after it rises. Every clock gate is held open during reset. In ``test_mode``
+the synchronizers are bypassed.
+
+The following table gives the minimum reset lengths.
+
+===============  ==========================  ==============================
+Reset            Minimum length              Other clock
+===============  ==========================  ==============================
+``rst_n``        16 cycles of ``clk``        not needed (``ring_clk`` may stop)
+``ring_rst_n``   4 cycles of ``ring_clk``    not needed (``clk`` may stop)
+===============  ==========================  ==============================
+
+The following table says what each internal reset does.
+
+=======================  ====================================================
+Reset                    Effect
+=======================  ====================================================
+``clk`` domain           ``smp_ready``, ``wgt_ready`` and ``bm_valid`` are low.
+                         Held samples, results and beams are discarded. Both
+                         weight sets become empty and no set is active. The
+                         counters and the core's copy of the configuration
+                         clear. After reset the core requests the ring's
+                         current configuration and starts no PRB before it
+                         arrives.
+``ring_clk`` domain      ``ring_out_valid`` is low and the frame in progress is
+                         discarded. The ring registers return to their reset
+                         values and the core's copy of the configuration is
+                         unchanged. Counter copies refresh from the core.
+=======================  ====================================================
+
+In the first cycle after its internal reset ends, ``smp_ready`` and
+``wgt_ready`` are high and a beat in that cycle is accepted. A reset of one
+domain alone leaves the other domain running.
+
+8. Register ring
+================
+
+8.1 Frames
+----------
+
+The ring passes each byte from ``ring_in`` to ``ring_out`` one ``ring_clk``
+cycle later, with its valid and first flags. A frame is three bytes, hop count,
+command and data, and its first byte has ``ring_in_first`` high. Gaps of
+invalid cycles may fall between the bytes of a frame. The command byte holds
+write (bit 7), done (bit 6), two reserved bits that are passed unchanged and
+the register address (bits 3:0).
+
+A frame whose done bit is set passes unchanged. Otherwise a slice that receives
+a non-zero hop count passes it on decremented, and the slice that receives it
+at zero performs the access. It sets the done bit, and on a read it replaces
+the data byte with the register's value. A write changes the register when the
+data byte is received.
+
+A first-marked byte received before the third byte of an open frame discards
+that frame, and no access is made. A valid byte that belongs to no open frame
+is passed with ``ring_out_valid`` low. So is the rest of a frame that a reset
+cut short, and framing recovers at the next first-marked byte.
+
+8.2 Registers
+-------------
+
+The following table lists the ring registers. Reserved addresses read as zero
+and ignore writes. Counters saturate at 255, ignore writes and clear only on a
+``clk`` domain reset. They count in the ``clk`` domain, and a read returns a
+copy at most 16 ``ring_clk`` cycles old.
+
+=======  ==============  ======  =====  =========================================
+Addr     Name            Access  Reset  Function
+=======  ==============  ======  =====  =========================================
+0        OFFSET_LO       RW      0      Write stages bits 7:0 of the PRB offset;
+                                        read gives the committed bits 7:0
+1        OFFSET_HI       RW      0      Write commits bit 8 (data bit 0) with the
+                                        staged low byte; read gives bit 8 in bit 0
+2        GAIN            RW      0      Gain shift ``g`` in bits 3:0
+3        SYMBOLS         RO      0      Symbols started
+4        SATURATED       RO      0      Saturated results
+5        DROPPED_SWAPS   RO      0      Dropped swap strobes
+6        SMP_ERRORS      RO      0      Sample-port protocol errors
+7 to 15  reserved        RO      0
+=======  ==============  ======  =====  =========================================
+
+A committed write to OFFSET_HI or a write to GAIN reaches the core's copy of the
+configuration within 48 ``ring_clk`` cycles of its data byte.
