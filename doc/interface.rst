@@ -17,8 +17,9 @@ the beam receiver discards beams whose PRB index is above 272.
 1. Ports
 ========
 
-The following table lists every port. Directions are seen from the slice. All
-ports except the ring ports and ``ring_clk`` belong to ``clk``.
+The following table lists every port. Directions are seen from the slice. The
+ring ports, ``ring_rst_n``, ``scan_in[8]`` and ``scan_out[8]`` belong to
+``ring_clk``, and every other port to ``clk``.
 
 ======================  =====  =====  ==========================================
 Port                    Dir    Width  Function
@@ -169,8 +170,10 @@ or on one resource.
 Case                                    Outcome
 ======================================  ==========================================
 Strobe and a weight beat in one cycle   The strobe acts on the state before the
-                                        beat. The beat is held and is applied to
-                                        the new inactive set after the swap.
+                                        beat. If the strobe arms a swap, the beat
+                                        is held and is applied to the new inactive
+                                        set after the swap. If the strobe is
+                                        dropped, the beat is applied as usual.
 Strobe with the set's 4,608th beat      The set is not yet complete, so the strobe
                                         is dropped and counted. The beat completes
                                         the set.
@@ -229,8 +232,8 @@ The following table gives the minimum reset lengths.
 ===============  ==========================  ==============================
 Reset            Minimum length              Other clock
 ===============  ==========================  ==============================
-``rst_n``        16 cycles of ``clk``        not needed (``ring_clk`` may stop)
-``ring_rst_n``   4 cycles of ``ring_clk``    not needed (``clk`` may stop)
+``rst_n``        16 cycles of ``clk``        not needed during reset
+``ring_rst_n``   4 cycles of ``ring_clk``    not needed during reset
 ===============  ==========================  ==============================
 
 The following table says what each internal reset does.
@@ -253,7 +256,14 @@ Reset                    Effect
 
 In the first cycle after its internal reset ends, ``smp_ready`` and
 ``wgt_ready`` are high and a beat in that cycle is accepted. A reset of one
-domain alone leaves the other domain running.
+domain alone leaves the other domain running. The first PRB after a ``clk``
+domain reset needs the configuration from the ring domain, so ``ring_clk``
+must run and ``ring_rst_n`` must be released by then.
+
+After a ring-only reset the ring registers read their reset values while the
+core keeps its copy. The next GAIN write or committed OFFSET_HI write sends
+the whole configuration, so the ring master rewrites OFFSET_LO, OFFSET_HI and
+GAIN after a ring reset.
 
 8. Register ring
 ================

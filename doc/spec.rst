@@ -1,0 +1,527 @@
+.. ============================================================================
+.. spec.rst  Slice specification, floorplan and clocking
+.. ============================================================================
+
+=========================
+bfc_slice specification
+=========================
+
+1. Design
+=========
+
+``bfc_slice`` is the uplink beam-combining slice of a 64T64R massive-MIMO
+radio unit. For every resource element it multiplies the 64 antenna samples
+by conjugate weights chosen per PRB and sums them into 16 beams. The results
+are rounded to 16-bit I and Q and leave as block floating point records. The
+chip carries 16 slices, each covering 18 PRBs, for a 273-PRB carrier of
+100 MHz at 30 kHz subcarrier spacing. The slice is hardened once in ASAP7 and
+placed 16 times, so its area is paid 16 times and the outline is set for high
+utilization. The ports, formats, arithmetic and protocol rules are specified
+in *bfc_slice interface*. The slice is a single level of about 50,000 cells
+(estimate) and 19 SRAM macros, closed flat, because only one clock tree over
+every flop and macro clock pin can hold the skew limit under the insertion cap.
+
+The following table lists the design parameters. The interface assumes 8 lanes.
+
+===================  ========  ================  ====================================
+Parameter            Value     At 4 lanes        Derivation
+===================  ========  ================  ====================================
+``LANES``            8         4                 Set from the first synthesis count
+``PRBS``             18        9                 PRBs per symbol per slice
+Cycles per PRB       1,536     3,072             16 beams x 12 subcarriers x 64 / LANES
+Cycles per symbol    27,648    27,648            PRBS x cycles per PRB
+Cycles per period    37,946    37,946            35.71 us symbol period at 1.0625 GHz
+Load                 72.9%     72.9%             Cycles per symbol over cycles per period
+===================  ========  ================  ====================================
+
+The symbol period is the mean of a 0.5 ms slot of 14 symbols. Sixteen slices
+of 18 PRBs give 288 PRBs, and the 15 PRBs above the carrier are filled with
+zeros. With 4 lanes a slice covers 9 PRBs and the chip needs 32 slices. The
+idle 27% of each symbol absorbs gaps on the three streams.
+
+2. Clocks, resets and modes
+===========================
+
+The slice has two clock domains, each with its own reset, and two modes. The
+following table gives the clock and test signals in each mode.
+
+================  ===============================  ================  ============
+Signal            Function                         ``func``          ``shift``
+================  ===============================  ================  ============
+``clk``           Core clock                       941 ps            10 ns
+``ring_clk``      Ring clock, asynchronous         4.0 ns            10 ns
+``rst_n``         Reset of ``clk`` domain          synchronized      held high
+``ring_rst_n``    Reset of ``ring_clk`` domain     synchronized      held high
+``test_mode``     Bypass of reset synchronizers    0                 1
+``scan_en``       Scan shift enable, ICG SE pin    0                 1
+================  ===============================  ================  ============
+
+Scan capture is timed in ``func``. Both resets are asynchronous inputs, each
+synchronized to its own clock for assertion and for release by two flops.
+The synchronized reset drives the synchronous reset of every control flop in
+its domain, holds every clock gate of the domain open and gates
+``smp_ready``, ``wgt_ready`` and ``bm_valid`` low after their flops. Data
+flops have no reset. No other flop uses an asynchronous reset, because the
+kit's scan flops have none. The minimum reset lengths and the effect of each
+reset are given in *bfc_slice interface*, section 7.
+
+Three crossings join the domains, and each is a 4-phase request and
+acknowledge handshake that restarts when either side is reset. The
+configuration bundle (gain shift and PRB offset) crosses from ``ring_clk`` to
+``clk``. The core's request for the current configuration after its own reset
+crosses the other way, and the four counter values are mirrored from ``clk``
+into ``ring_clk``.
+
+3. Data path and pipeline
+=========================
+
+3.1 Units
+---------
+
+The RTL has one module per file. SRAMs, clock gates and synchronizers sit
+behind wrappers. The following table lists the units.
+
+====================  ===================================================  ============
+Module                Function                                             Domain
+====================  ===================================================  ============
+``bfc_slice``         Top, wiring only                                     both
+``bfc_ibuf``          Sample port, write rotation, 8 banks, read rotation  ``clk``
+``bfc_wstore``        Weight port, gather, 9 banks, set swap, bank select  ``clk``
+``bfc_seq``           Read sequencer, PRB start, swap point                ``clk``
+``bfc_lane`` (x 8)    Operand registers, conjugate complex multiplier      ``clk``
+``bfc_combine``       Adder tree, accumulators, gain shift, round          ``clk``
+``bfc_comp``          Ping-pong banks, exponent, packer, beam port         ``clk``
+``bfc_ring``          Ring node and registers                              ``ring_clk``
+``bfc_cdc``           Handshakes between the domains                       both
+Wrappers              ``bfc_sram_*``, ``bfc_clock_gate`` (ICGx1),          either
+                      ``bfc_sync``, ``bfc_reset_sync``
+====================  ===================================================  ============
+
+3.2 Schedule
+------------
+
+A PRB is computed in four nested loops. The outer loop runs over the six
+subcarrier pairs ``q``, then over the 16 beams ``b``, then over the eight
+antenna groups ``g`` (antennas ``8g`` to ``8g+7``), and the inner loop over
+the two subcarriers ``2q`` and ``2q+1``. Each step is one cycle in which the
+eight lanes form eight products. This gives 6 x 16 x 8 x 2 = 1,536 cycles.
+
+A sample read returns one subcarrier pair of eight antennas and serves two
+cycles. A weight read returns 16 weights of one beam (two antenna groups) and
+serves four cycles. Weight reads use phase 0 of a four-cycle frame and weight
+writes phase 2, so a single-port weight bank never sees both in one cycle.
+
+3.3 Read paths
+--------------
+
+The sequencer drives the weight and sample addresses in the same cycle, and
+both paths reach the lane operand registers exactly three cycles later. This
+fixed and equal latency lets the set swap land on a PRB boundary without a
+skid buffer. The following table gives the three cycles.
+
+=====  ==================================  ==================================
+Cycle  Weight path                         Sample path
+=====  ==================================  ==================================
+1      Address and one-hot bank enable     Address to the register beside
+       to the register beside each bank    each input bank
+2      Macro read                          Macro read
+3      Gating at each bank, OR within      Read rotation, bank ``(l+q) mod 8``
+       each group, final combine and       to lane ``l``, into the operand
+       operand mux into the registers      registers
+=====  ==================================  ==================================
+
+The nine-way select in cycle 3 is an AND-OR. Each bank's outputs are gated by
+its registered enable near its pins, the gated words are ORed within each
+column of banks, and the group results are combined next to the lanes. Its
+budget is in section 6.3.
+
+3.4 Multiplier, adder tree and accumulators
+-------------------------------------------
+
+Each lane computes conj(w) x s with four 12 x 8 real products in two stages.
+The first reduces the partial products to carry-save form, and the second
+adds them and forms the real and imaginary parts. The adder tree sums the
+eight lanes in three levels and is registered after every one or two levels.
+
+Two interleaved complex accumulators follow the tree, one per subcarrier of
+the pair. Each closes a 27-bit loop in one cycle and completes after eight
+groups. Both complete on adjacent cycles at the end of every 16-cycle block,
+so the stages after them accept two results on consecutive cycles and then
+wait 14 cycles.
+
+After the operand registers the planned pipeline has two multiplier stages,
+two tree stages, the accumulator, a round stage and a compressor write stage.
+
+3.5 Round, exponent and compressor
+----------------------------------
+
+The round stage applies the gain shift, rounds and saturates as given in
+*bfc_slice interface*, section 3, and reports saturated results to the
+counter. The write stage stores each result in the bank being filled and
+updates that beam's exponent register. A beam's 12 subcarriers are spread
+over the whole PRB, so its exponent is known only when the PRB ends, and the
+compressor needs two banks of a full PRB each. The packer reads the other
+bank, 12 words per beam, and sends each record in four beats. A PRB needs 192
+reads and 64 beats, well inside its 1,536 cycles.
+
+3.6 Flow control and configuration
+----------------------------------
+
+Inside a PRB nothing stalls, so the data path carries a valid bit and has no
+stall enable. The sequencer starts a PRB when a weight set is active, the
+configuration has arrived since the last ``clk`` reset, the PRB's 192 sample
+beats are held and the compressor bank that it will fill is empty. The next
+PRB starts in the cycle after the last cycle of the previous one, to hold
+exactly 1,536 cycles per PRB. At a symbol's first PRB the sequencer samples
+the configuration and applies an armed swap if the symbol's first beat carries
+the swap tag, which the input buffer sets as given in *bfc_slice interface*,
+section 4.1. The gain shift then travels with
+the valid bit to the round stage, and the PRB offset and local PRB index
+travel with the compressor bank to the packer. In this way a change never
+splits a PRB or a beam record. Clock gates hold every register group that is
+idle between PRBs.
+
+4. Memories
+===========
+
+4.1 Macros
+----------
+
+The slice uses three macros of the ASAP7 kit. The following table lists them.
+
+======================  =====  ===============  =========  ============================
+Macro                   Count  Size (um)        Area um2   Holds
+======================  =====  ===============  =========  ============================
+``fakeram7_256x256``    9      33.25 x 84.00    25,137     Two weight sets of 18 PRBs
+``fakeregfile_128x64``  8      8.36 x 33.60     2,247      Two PRBs of samples
+``fakeram7_256x32``     2      8.36 x 42.00     702        One PRB of results each
+Total                   19                      28,086
+======================  =====  ===============  =========  ============================
+
+The weight and compressor banks are single-port with one ``clk`` pin, and
+the input banks have ``rclk`` and ``wclk``, which gives 27 macro clock pins.
+The kit's Liberty views are typical only (218 ps clock to output, 50 ps setup
+and hold), so figures that rest on them are estimates. The kit's model of
+``fakeregfile_128x64`` has the wrong ports and the ``fakeram7`` models OR new
+data into old, so the wrappers are simulated with the project's own models.
+
+4.2 Input buffer
+----------------
+
+A sample word holds subcarrier ``2q`` in bits 23:0 and ``2q+1`` in bits 47:24
+of one antenna. Bits 63:48 are written as zero. Pair ``q`` of antenna ``a``
+goes to bank ``(a+q) mod 8`` at word ``6(a div 8) + q`` of the PRB half being
+filled. Half 0 starts at word 0 and half 1 at word 64, and each uses 48 words
+per bank. A beat carries two pairs, so it writes two different banks. A read
+of group ``g`` and pair ``q`` uses word ``6g + q`` in all eight banks at once.
+
+4.3 Weight store
+----------------
+
+A weight word is beats ``4h`` to ``4h+3`` of one beam, beat ``4h+k`` in bits
+``64k+63:64k``, so it holds antennas ``16h`` to ``16h+15`` of pair ``h``. Lane ``l`` takes
+antennas ``16h+l`` and ``16h+8+l``. The 36 PRB slots are numbered
+``i = 18s + p`` for set ``s`` and PRB ``p``. Slot ``i`` lives in bank
+``i div 4`` at word ``64(i mod 4) + 4b + h``. Bank 4 holds slots 16 to 19,
+the end of set 0 and the start of set 1, and it is the only bank in which a
+read and a write can meet. The four-cycle frame keeps them apart.
+
+4.4 Compressor
+--------------
+
+Result ``c`` (0 to 11) of beam ``b`` is stored at word ``12b + c`` with I in
+bits 15:0 and Q in bits 31:16. Words 192 to 255 are not used.
+
+5. Floorplan
+============
+
+5.1 Outline
+-----------
+
+The outline is computed from the cell area ``A_cell`` of the synthesized
+netlist and the macro area of 28,086 um2 at 56% starting utilization. The die
+is 1.6 times as wide as it is tall, and the core is inset by the same margin
+``m`` on all four sides. The core area and the die height are
+
+   ``A_core = (A_cell + 28,086) / 0.56``
+
+   ``H_die = (5.2 m + sqrt(1.44 m^2 + 6.4 A_core)) / 3.2``,
+   ``W_die = 1.6 H_die``
+
+and the core is ``W_die - 2m`` by ``H_die - 2m``, rounded down to whole rows
+(0.27 um) and sites (0.054 um). The inset is 2.16 um, eight rows. The outline
+is fixed at RTL freeze and from then on is held by a goal on the die area.
+
+The following table gives the outline for the planned 7,000 um2 of cells
+(estimate).
+
+=====================  ===============  ===========
+Item                   Value            Note
+=====================  ===============  ===========
+Cells plus macros      35,086 um2       estimate
+Core area              62,654 um2       at 56%
+Core                   317.90 x 197.10  730 rows
+Die                    322.22 x 201.42  ratio 1.600
+Cells over free core   20%              estimate
+=====================  ===============  ===========
+
+The core's own ratio is 1.613, slightly above 1.6, because the same margin
+is taken from both sides.
+
+5.2 Macro placement
+-------------------
+
+The weight banks form two columns at the west edge and two at the east edge,
+each with a lower bank, a gap of about 29 um and an upper bank, and a ninth
+bank at the south. Every bank's read data pins face the vertical centre of
+the die or a channel. The following table gives the first placement, in core
+coordinates.
+
+=========================  ==============================================  ===========
+Macros                     Place                                           Orientation
+=========================  ==============================================  ===========
+Weight banks 0, 1          West outer column at x 0, lower and upper       R180, MY
+Weight banks 2, 3          West inner column at x 47.25                    R180, MY
+Weight banks 4, 5          East inner column at x 237.4                    MX, R0
+Weight banks 6, 7          East outer column, flush east at x 284.65       MX, R0
+Weight bank 8              South, just east of the centre line, flush      MX
+Input banks 0 to 7         Centre-west, two columns of four, pins east     MY
+Compressor banks 0, 1      Centre-east, pins west                          R0
+=========================  ==============================================  ===========
+
+The lanes and the adder tree sit in the centre above weight bank 8. The
+column banks' clock pins are at the north and south corners, up to about
+323 um from the ``clk`` pin. If the trial clock tree misses its insertion
+budget, the upper banks are turned over (R180 west, MX east), which brings
+their clock pins to the gap and moves their read data about 47 um further
+out. If the weight select misses its budget at placement, the fallback is five
+banks along the north edge and four along the south, with the lanes between.
+
+5.3 Channels and keep-outs
+--------------------------
+
+A macro is placed flush with a core edge or at least 14 um from any other
+macro, so that no short row loses its tap cells. The channels between outer
+and inner columns are 14 um wide. Every macro has a placement keep-out of
+1.08 um (four rows) on all sides. The gaps between lower and upper banks hold
+the sample port registers (west) and the beam port registers (east).
+
+5.4 Pins
+--------
+
+The pin edges match the neighbours on the chip. The following table gives
+each group of pins.
+
+=======================  =====  =====  =====  ==========================================
+Interface                Edge   Layer  Pins   Position
+=======================  =====  =====  =====  ==========================================
+Samples                  west   M4     99     In the gap of the west columns
+Beams                    east   M4     67     In the gap of the east columns
+Weights                  north  M5     68     Over the centre
+Ring                     south  M5     20     South edge, beside the clocks
+Clocks, resets, test     south  M5     24     ``clk`` at the centre line beside bank 8
+=======================  =====  =====  =====  ==========================================
+
+The ``clk`` pin is placed beside weight bank 8, not under it. The pin order
+along each edge is kept in the flow's pin order file. Every port has its
+register next to its pin, because the port budgets leave little of the cycle
+inside the slice.
+
+6. Clocking
+===========
+
+6.1 Tree
+--------
+
+One tree from the ``clk`` pin drives every ``clk`` flop, every clock gate and
+the 27 macro clock pins. The trunk runs on M5 to M7, and the tree is built
+with the clock-wire resistance of those layers. A macro's internal clock lags
+its pin by its internal latency, assumed to be 60 ps for a 256x256, 40 ps for
+a 128x64 and 30 ps for a 256x32 (estimates). Each macro pin is therefore
+clocked early, so that its pin arrival plus its latency matches the flops.
+Insertion is at most 350 ps and skew at most 80 ps, both counting the
+latency inside the macros, at SS and at FF.
+
+An offset built from buffers shrinks to about 0.6 of itself at FF, while the
+counted latency stays the same, so an offset of 1.25 times the latency would
+balance SS against FF. For the weight banks that is 75 ps, which would put the
+flops near 360 ps behind the far banks' 285 ps, above the cap. Their offset is
+held near 60 ps instead, and FF carries more of the skew. The near macros are fed from trunk taps at the depth of the
+far ones rather than through delay buffers, so that their arrival follows the
+far ones across corners. ``ring_clk`` has a small tree of its own from its
+south pin and meets the same limits.
+
+6.2 Arrival budget
+------------------
+
+The following table gives the planned arrivals in ps. The effective arrival
+of a macro is its pin arrival plus its latency, and the FF figures take 0.6
+of each SS pin arrival.
+
+===========================  =====  =======  ===========  ============  ============
+Sinks                        Pins   Inside   SS pin       SS effective  FF effective
+===========================  =====  =======  ===========  ============  ============
+Flops and clock gates        all    0        320 to 345   320 to 345    192 to 207
+Weight banks, ``clk``        9      60       260 to 285   320 to 345    216 to 231
+Input banks, ``rclk/wclk``   16     40       280 to 300   320 to 340    208 to 220
+Compressor banks, ``clk``    2      30       290 to 310   320 to 340    204 to 216
+Skew                                                      25            39
+===========================  =====  =======  ===========  ============  ============
+
+The far weight banks may reach 290 ps, which puts them at the 350 ps cap. The
+early macro clocks reduce the 50 ps macro input hold at FF but do not clear
+it. About two hold buffers (``HB1xp67``, 0.058 um2) per macro input are
+budgeted. For 3,630 macro inputs that is about 420 um2, or 6% of the
+estimated cell area against the 10% limit.
+
+6.3 Weight-select budget
+------------------------
+
+The last cycle of the weight path runs from the weight banks' outputs through
+the nine-way select into the operand registers. The farthest read data pin
+(bank 0) is about 280 um from the far side of the lane area. The following
+table gives the budget at SS, using the arrivals of section 6.2.
+
+==============================================================  ========
+Item                                                            ps
+==============================================================  ========
+Period                                                          941
+Setup uncertainty                                               -28
+Macro clock to output, 218 ps with a 10% derate for TT views    -240
+Bank 0 clock at 285 ps, ahead of operand flops from 320 ps      +35
+Operand flop setup (``SDFHx1`` at SS)                           -25
+5% OCV on about 540 ps of clock path past the common point      -27
+Left for the select                                             656
+Wire of about 280 um with repeaters, 0.84 ps/um                 -235
+Gating, group OR, final combine and operand mux                 -170
+Margin                                                          251
+==============================================================  ========
+
+The margin is an estimate until placed timing of the select is reported per
+bank.
+
+7. Power grid and IR drop
+=========================
+
+The block grid has rails on M1 and M2 along the rows and straps on M5, M6
+and M7. The M5 straps also cross the macros, where they reach the macros' M4
+supply pins. M8 and M9 carry the chip grid, and signals use M1 to M7. The
+slice draws the chip's M8 and M9 straps over itself, so that the static IR
+analysis sees the whole path from bump to cell. The following table gives the
+assumptions of that analysis, none of which is measured.
+
+===============================  ==================================================
+Assumption                       Value
+===============================  ==================================================
+Bumps                            One per rail every 50 um, about 24 per rail
+Bump pads                        16 um square on the M9 straps
+``fakeram7_256x256``             5 mW each, 45 mW for nine
+``fakeregfile_128x64``           2 mW each, 16 mW for eight
+``fakeram7_256x32``              1 mW each, 2 mW for two
+Cells                            From the workload run's activity
+===============================  ==================================================
+
+The static drop must be at most 3% of the supply on each rail, the chip's
+supply budget. The bumps sit directly over the slice, so the slice takes the
+whole budget and no other level adds a drop to it.
+
+8. Test
+=======
+
+The slice has full scan with clock gating, shifted at 100 MHz. Scan flops
+are ``SDFH`` cells, which have only a ``QN`` output, so every chain inverts at
+each flop. Clock gates are ``ICGx1`` with ``SE`` on ``scan_en``. In ``shift``
+the resets are held inactive and ``test_mode`` bypasses the reset
+synchronizers. The flow leaves ``scan_en`` and ``test_mode`` free, and each
+mode's constraints fix them by case analysis. The following table gives the
+chains.
+
+=======  ============  ===================================  ========================
+Chain    Domain        Ports                                Length
+=======  ============  ===================================  ========================
+0 to 7   ``clk``       ``scan_in[7:0]``, ``scan_out[7:0]``  Balanced within one flop
+8        ``ring_clk``  ``scan_in[8]``, ``scan_out[8]``      Every ``ring_clk`` flop
+=======  ============  ===================================  ========================
+
+A reset synchronizer flop or a synchronizer first stage never ends a chain,
+to avoid a scan output that can go metastable in ``func``.
+
+9. Verification
+===============
+
+9.1 Model and testbench
+-----------------------
+
+A bit-exact reference model in Python is written with this specification,
+before the RTL, and follows *bfc_slice interface*. Its generator writes the
+test inputs into ``tests/cases/``. The self-checking top-level testbench is
+written from the specifications by an engineer other than the RTL's author.
+It checks every beam beat, counter and register read against the model. The
+following table gives its runs, which together are planned to take less than
+40 s.
+
+============  ==========================================================================
+Run           Content
+============  ==========================================================================
+workload      Two symbols at full rate after a weight load and swap. Prints
+              ``FIGURE symbol_cycles N``, the cycles between the first beam beats of
+              two symbols (at most 27,648), and gives the activity for power.
+stalls        Random gaps on the sample, weight and beam streams.
+swap          Strobes on time, at both window edges, early, with an incomplete set,
+              with a ``wgt_first`` beat, in a slot without samples, over three sets.
+ring          Register accesses at 250 MHz during traffic. Offset changes across the
+              8-bit boundary and gain changes in every cycle phase near a symbol start.
+rst_core      ``rst_n`` alone at its minimum length, in each cycle of a beat and of a
+              crossing, with an access in the first cycle after it ends.
+rst_ring      The same for ``ring_rst_n``, released at every byte position of a frame.
+rst_both      Both resets at their minimum lengths together and overlapping, from a
+              random start state.
+saturate      Full-scale samples and every gain shift, with the saturation counter.
+random        Random traffic, gains, offsets up to 270 and sample protocol errors.
+============  ==========================================================================
+
+9.2 Sign-off and the project's scripts
+--------------------------------------
+
+The installed ``signoff`` command, configured in ``signoff/``, is the
+sign-off. It runs the testbench on the RTL and both netlists, and checks
+equivalence, crossings, timing in both modes at SS and FF, electrical limits,
+layout, static IR, DRC and LVS. The project's own scripts measure the targets
+that the command does not. The following table lists them.
+
+============================  ==================================================
+Script                        Measures
+============================  ==================================================
+scan shift simulation         A pattern through every chain, with its inversion
+four-state simulation         No control output unknown after reset (Icarus)
+clock script                  Insertion (350 ps) and skew (80 ps) with macro
+                              latencies, at SS and FF
+hold-buffer script            Hold-buffer area, under 10% of cell area
+floorplan check               Utilization, outline, keep-outs, pin sides, macro
+                              orientation, chains and routing layers
+threshold-voltage count       SLVT share of cells, at most 28%
+============================  ==================================================
+
+The slice is one level, so no flat timing across a hierarchy is needed. CI
+runs the command's lock, design and bench groups, the flow through global
+placement, the early run on the placed database and the floorplan check.
+
+10. Hand-off views
+==================
+
+The Makefile builds the views from the routed database. The following table
+lists them. Figures that rest on the kit's abstract SRAM views are marked as
+estimates in every view that carries them.
+
+=====================  ===========================================================
+View                   Content
+=====================  ===========================================================
+GDS                    Routed layout
+LEF                    Abstract with pins, obstructions and supply pins
+Liberty                Timing abstract per corner, SS and FF
+Netlist                Final Verilog netlist
+SPEF                   Extracted parasitics per corner
+SDC                    Constraints for ``func`` and ``shift``
+Pin order              The pin order file read by the floorplan
+Clock-tree report      Arrivals per macro clock pin and per lane group, SS and FF
+=====================  ===========================================================
