@@ -278,11 +278,13 @@ invalid cycles may fall between the bytes of a frame. The command byte holds
 write (bit 7), done (bit 6), two reserved bits that are passed unchanged and
 the register address (bits 3:0).
 
-A frame whose done bit is set passes unchanged. Otherwise a slice that receives
-a non-zero hop count passes it on decremented, and the slice that receives it
-at zero performs the access. It sets the done bit, and on a read it replaces
+Each slice passes a non-zero hop count on decremented and a zero hop count
+unchanged. The hop byte leaves before the command byte arrives, so this holds
+whatever the done bit. The slice that receives a zero hop count with the done
+bit clear performs the access. It sets the done bit, and on a read it replaces
 the data byte with the register's value. A write changes the register when the
-data byte is received.
+data byte is received. A frame that has been performed carries a zero hop count
+and a set done bit, so it passes every later slice unchanged.
 
 A first-marked byte received before the third byte of an open frame discards
 that frame, and no access is made. A valid byte that belongs to no open frame
@@ -295,7 +297,9 @@ cut short, and framing recovers at the next first-marked byte.
 The following table lists the ring registers. Reserved addresses read as zero
 and ignore writes. Counters saturate at 255, ignore writes and clear only on a
 ``clk`` domain reset. They count in the ``clk`` domain, and a read returns a
-copy at most 16 ``ring_clk`` cycles old.
+copy at most 16 ``ring_clk`` cycles old. While the ``clk`` domain is in reset
+the copy holds its last value, and it shows the cleared counters within 16
+``ring_clk`` cycles after that reset ends.
 
 =======  ==============  ======  =====  =========================================
 Addr     Name            Access  Reset  Function

@@ -1,0 +1,30 @@
+// ============================================================================
+// fakeram7_256x256.sv  Behavioural model of the 256x256 macro
+// ============================================================================
+
+module fakeram7_256x256 (
+  output logic [255:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] memory [0:255];
+
+  // Write replaces the word
+  always_ff @(posedge clk) begin
+    if (ce_in & we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // Read data holds between reads
+  always_ff @(posedge clk) begin
+    if (ce_in & ~we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
