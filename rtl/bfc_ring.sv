@@ -100,15 +100,23 @@ module bfc_ring (
     ring_out <= next_byte;
   end
 
+  logic out_valid_q;
+  logic out_first_q;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      ring_out_valid <= 1'b0;
-      ring_out_first <= 1'b0;
+      out_valid_q <= 1'b0;
+      out_first_q <= 1'b0;
     end else begin
-      ring_out_valid <= byte_hop | byte_command | byte_data;
-      ring_out_first <= byte_hop;
+      out_valid_q <= byte_hop | byte_command | byte_data;
+      out_first_q <= byte_hop;
     end
   end
+
+  // The flags drop in the first cycle of reset, not one cycle later, because
+  // the synchronized reset is itself a flop output.
+  assign ring_out_valid = out_valid_q & ring_rst_n;
+  assign ring_out_first = out_first_q & ring_rst_n;
 
   // ---------------------------------------------------------------------------
   // Registers
