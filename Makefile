@@ -1,0 +1,120 @@
+# ============================================================================
+# Makefile  Flow, checks and sign-off of the beam-combining slice
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SHELL := /bin/bash
+
+WORK    = build/flow
+RESULTS = $(WORK)/results/asap7/bfc_slice/base
+LOGS    = $(WORK)/logs/asap7/bfc_slice/base
+STAMPS  = $(WORK)/stamps
+HISTORY = $(WORK)/history
+CONFIG  = signoff/bfc_slice.toml
+
+RTL      = $(sort $(wildcard rtl/*.sv))
+FUNC_SDC = constraints/bfc_slice.func.sdc
+SETTINGS = flow/config.mk
+
+MAX_ROUTING_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
+
+# ----------------------------------------------------------------------------
+# ORFS
+# ----------------------------------------------------------------------------
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on ORFS's command
+# line. DFFHQx4 has no scan twin, RVT serves only as the port drivers of the
+# constraints, and SLVT is kept out of synthesis and left to repair.
+DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK)
+
+# A stage runs again only when the content of its inputs, its ORFS targets
+# and barred cells, the stage before it, or flow/config.mk down to the end of
+# the stage's own section changed. Its stamp holds the hash of all of them,
+# and each run keeps a copy of its logs under $(HISTORY).
+#   $(1) stage  $(2) input files  $(3) stage before  $(4) ORFS targets
+#   $(5) cells barred  $(6) result  $(7) log prefix  $(8) next section
+define run_stage
+	@mkdir -p $(STAMPS) $(HISTORY)
+	@sum=$$( { echo '$(2)'; cat $(2); awk '$$0 == "# $(8)" {exit} {print}' $(SETTINGS); cat $(STAMPS)/$(3).sum 2>/dev/null; echo '$(4) $(5)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(RESULTS)/$(6) ] && [ "$$sum" = "$$(cat $(STAMPS)/$(1).sum 2>/dev/null)" ]; then \
+	    echo "$(1): inputs unchanged, $(RESULTS)/$(6) kept"; \
+	else \
+	    rm -f $(STAMPS)/$(1).sum; \
+	    run=$(HISTORY)/$$(date -u +%Y%m%dT%H%M%S)-$(1); \
+	    $(ORFS) DONT_USE_CELLS='$(5)' $(4); status=$$?; \
+	    mkdir -p $$run && cp $(LOGS)/$(7)* $$run/ 2>/dev/null; \
+	    [ $$status -eq 0 ] || { echo "$(1): failed, logs in $$run"; exit 1; }; \
+	    echo $$sum > $(STAMPS)/$(1).sum; \
+	fi
+endef
+
+FLOORPLAN_FILES = $(wildcard flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pin_order.cfg)
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan global_place place cts route final
+
+synth:
+	$(call run_stage,synth,$(RTL) $(FUNC_SDC),,clean_synth do-yosys-canonicalize do-yosys do-1_synth,$(SYNTH_DONT_USE),1_synth.odb,1_,Timing repair)
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOORPLAN_FILES),synth,do-floorplan,$(DONT_USE),2_floorplan.odb,2_,Placement)
+
+global_place: floorplan
+	$(call run_stage,global_place,,floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(DONT_USE),3_3_place_gp.odb,3_,Clock tree)
+
+place: global_place
+	$(call run_stage,place,,global_place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(DONT_USE),3_place.odb,3_,Clock tree)
+
+cts: place
+	$(call run_stage,cts,flow/cts.tcl $(FUNC_SDC),place,do-cts,$(DONT_USE),4_cts.odb,4_,Final report)
+
+route: cts
+	$(call run_stage,route,,cts,do-route,$(DONT_USE),5_route.odb,5_,Final report)
+
+final: route
+	$(call run_stage,final,,route,do-finish do-gds,$(DONT_USE),6_final.gds,6_,)
+
+# ----------------------------------------------------------------------------
+# Checks and sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: ci ci-place signoff
+
+# Grid reach of the floorplan, then constraints, macros and supply pins of
+# the globally placed design
+ci-place: global_place
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=flow/check_grid.tcl RUN_LOG_NAME_STEM=2_9_check_grid run
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=3_9_check_place run
+
+ci:
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+	$(MAKE) ci-place
+	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb
+	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb SYNTH_ODB=$(RESULTS)/1_synth.odb \
+	    MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+	$(MAKE) floorplan-selftest
+
+# The floorplan check must fail on a database broken on purpose.
+.PHONY: floorplan-selftest
+floorplan-selftest:
+	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb BAD_ODB=$(WORK)/floorplan_bad.odb \
+	    openroad -exit -no_init -threads 4 tests/cases/floorplan_bad.tcl
+	if PLACED_ODB=$(WORK)/floorplan_bad.odb SYNTH_ODB=$(RESULTS)/1_synth.odb MAX_ROUTING_LAYER=M9 \
+	    openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl; then \
+	    echo "floorplan-selftest: the check passed a bad database"; exit 1; \
+	else \
+	    echo "floorplan-selftest: the check failed the bad database, as it must"; \
+	fi
+
+signoff: final
+	signoff run $(CONFIG)
+	PLACED_ODB=$(RESULTS)/6_final.odb SYNTH_ODB=$(RESULTS)/1_synth.odb \
+	    MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl

@@ -1,0 +1,69 @@
+# ============================================================================
+# bfc_slice.toml  Sign-off configuration of the beam-combining slice
+# ============================================================================
+
+include = "signoff/bfc_slice.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/bfc_slice/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/bfc_slice/base/6_final.odb"
+gds   = "build/flow/results/asap7/bfc_slice/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bfc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bfc_slice.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset is sampled by its own domain's two-flop synchronizer, for assertion and for release"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.cfg_req", "u_cdc.cfg_ack", "u_cdc.cfg_valid", "u_cdc.cnt_req", "u_cdc.cnt_ack"]
+reason = "request, acknowledge and configuration-wanted levels of the four-phase handshakes between ring_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.cfg_offset_held", "u_cdc.cfg_gain_held", "u_cdc.counters_held"]
+reason = "bundles held by the sender from its request until the acknowledge, and taken by the receiver on the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*", "scan_en"]
+stage  = "layout"
+reason = "the flow replaces flops by scan flops and stitches the nine chains after synthesis"
