@@ -43,6 +43,7 @@
       "+test=rst_ring",
       "+test=rst_both +verilator+rand+reset+2",
       "+test=saturate",
+      "+test=saturate +test_mode +verilator+rand+reset+2",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=protocol"

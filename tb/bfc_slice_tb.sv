@@ -185,6 +185,7 @@ module bfc_slice_tb;
   // core reset window, in posedge numbers
   longint reset_fall;
   longint reset_rise;
+  int     sync_cycles;
   bit     reset_pending;
   int     resume_segment;
 
@@ -247,7 +248,13 @@ module bfc_slice_tb;
   endtask
 
   function automatic bit core_reset_window();
-    return reset_pending || (cycle <= reset_rise + 2);
+    return reset_pending || (cycle <= reset_rise + sync_cycles);
+  endfunction
+
+  // In test_mode the reset reaches the ready outputs without a clock edge,
+  // so ready may move at the falling edge on which rst_n is driven.
+  function automatic bit ready_may_move();
+    return sync_cycles == 0 && (cycle == reset_fall + 1 || cycle == reset_rise + 1);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -421,9 +428,9 @@ module bfc_slice_tb;
     bm_taken  = bm_valid && bm_ready;
 
     // ready must not move between the falling and the rising edge
-    if (smp_taken != smp_predicted)
+    if (smp_taken != smp_predicted && !ready_may_move())
       fail("smp_ready changed between the falling and the rising edge of clk");
-    if (wgt_taken != wgt_predicted)
+    if (wgt_taken != wgt_predicted && !ready_may_move())
       fail("wgt_ready changed between the falling and the rising edge of clk");
 
     if (smp_taken) begin
@@ -463,11 +470,11 @@ module bfc_slice_tb;
       check_beam();
 
     // core reset: ports low while the internal reset is asserted, ready in the first cycle after it
-    if (reset_fall >= 0 && cycle >= reset_fall + 3 && (reset_pending || cycle <= reset_rise + 2)) begin
+    if (reset_fall >= 0 && cycle >= reset_fall + 1 + sync_cycles && core_reset_window()) begin
       if (smp_ready || wgt_ready || bm_valid)
         fail($sformatf("port active during core reset (smp_ready %b wgt_ready %b bm_valid %b)", smp_ready, wgt_ready, bm_valid));
     end
-    if (!reset_pending && cycle == reset_rise + 3) begin
+    if (!reset_pending && cycle == reset_rise + 1 + sync_cycles) begin
       if (!smp_ready || !wgt_ready)
         fail($sformatf("not ready in the first cycle after core reset (smp_ready %b wgt_ready %b)", smp_ready, wgt_ready));
     end
@@ -828,6 +835,7 @@ module bfc_slice_tb;
     arm_check = 1'b0;
     reset_fall = 0;
     reset_rise = 0;
+    sync_cycles = 2;
     reset_pending = 1'b1;
     resume_segment = 0;
     segments = 0;
@@ -859,6 +867,10 @@ module bfc_slice_tb;
       debug_ring_from = -1;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if ($test$plusargs("test_mode")) begin
+      test_mode = 1'b1;
+      sync_cycles = 0;
+    end
     case_dir = test_name;
     if ($test$plusargs("seed="))
       case_dir = $sformatf("%s_%0d", test_name, seed);
@@ -877,7 +889,7 @@ module bfc_slice_tb;
       fail({"no command list in tests/cases/", case_dir});
       finish_run();
     end
-    $display("%s: case tests/cases/%s, clk period %0.3f ns", test_name, case_dir, period_ns);
+    $display("%s: case tests/cases/%s, clk period %0.3f ns, test_mode %b", test_name, case_dir, period_ns, test_mode);
 
     // release both resets at falling edges, after the minimum lengths
     repeat (20) @(negedge clk);
