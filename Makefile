@@ -74,7 +74,7 @@ place: global_place
 	$(call run_stage,place,,global_place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(DONT_USE),3_place.odb,3_,Clock tree)
 
 cts: place
-	$(call run_stage,cts,flow/cts.tcl $(FUNC_SDC),place,do-cts,$(DONT_USE),4_cts.odb,4_,Final report)
+	$(call run_stage,cts,flow/clock.tcl flow/macro_clock.tcl flow/cts.tcl $(FUNC_SDC),place,do-cts,$(DONT_USE),4_cts.odb,4_,Final report)
 
 route: cts
 	$(call run_stage,route,,cts,do-route,$(DONT_USE),5_route.odb,5_,Final report)
@@ -96,6 +96,7 @@ ci-place: global_place
 
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
+	$(MAKE) check-fourstate
 	$(MAKE) ci-place
 	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb
 	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb SYNTH_ODB=$(RESULTS)/1_synth.odb \
@@ -116,5 +117,33 @@ floorplan-selftest:
 
 signoff: final
 	signoff run $(CONFIG)
+	$(MAKE) checks checks-selftest
 	PLACED_ODB=$(RESULTS)/6_final.odb SYNTH_ODB=$(RESULTS)/1_synth.odb \
 	    MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+
+include flow/checks.mk
+
+# Weight-select slack per bank of a stage's database (make report-weight-select STAGE=3_place)
+.PHONY: report-weight-select
+report-weight-select:
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' STAGE_ODB=$(RESULTS)/$(STAGE).odb RUN_SCRIPT=scripts/report_weight_select.tcl \
+	    RUN_LOG_NAME_STEM=weight_select_$(STAGE) run
+
+# ----------------------------------------------------------------------------
+# Layout pictures for the run records
+# ----------------------------------------------------------------------------
+
+LEF_DIR  = $(FLOW_HOME)/platforms/asap7/lef
+PNG_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+           $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+           $(LEF_DIR)/fakeram7_256x256.lef $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeram7_256x32.lef
+
+# make picture STAGE=3_place writes build/flow/pictures/3_place.png
+STAGE ?= 3_place
+.PHONY: picture
+picture:
+	mkdir -p $(WORK)/pictures
+	echo 'read_db $(RESULTS)/$(STAGE).odb; write_def $(WORK)/pictures/$(STAGE).def' > $(WORK)/pictures/def.tcl
+	openroad -exit -no_init $(WORK)/pictures/def.tcl
+	klayout -zz -r scripts/layout_png.py -rd layout=$(WORK)/pictures/$(STAGE).def \
+	    -rd out=$(WORK)/pictures/$(STAGE).png -rd width=1000 -rd lefs="$(PNG_LEFS)"

@@ -18,94 +18,95 @@ now part of the specification or of *bfc_slice interface*.
 
 A finding is serious when its case changes what the slice does at its ports
 or misses a target, and lesser when it corrects the plan without such an
-effect. Nothing has been run yet, so every status is planned. The following
+effect. The status is that of the named runs: the bench runs of commit
+2d41497, the placement run and the trial clock trees in runs/. The following
 table lists the findings.
 
 ===  ========================================  ========  ========================================  ===============  =======
 ID   Failing case                              Severity  Fix or reason for none                    Covered by       Status
 ===  ========================================  ========  ========================================  ===============  =======
-R1   A ring reset released between a frame's   serious   Frames are three bytes with a first-byte  ring, rst_ring   planned
+R1   A ring reset released between a frame's   serious   Frames are three bytes with a first-byte  ring, rst_ring   passes
      header and its data byte makes the slice            marker (ring_in_first, ring_out_first).
      read every later data byte as a header,             A frame cut short is discarded and
      so accesses land on the wrong slice and             framing recovers at the next marker.
      register from then on.
-R2   The 9-bit PRB offset needs two writes.    serious   The low byte is staged and both bytes     ring             planned
+R2   The 9-bit PRB offset needs two writes.    serious   The low byte is staged and both bytes     ring             passes
      Changing it from 252 to 270 low byte                commit on the high-byte write. The
      first labels one PRB with offset 14.                configuration crosses to the core as one
                                                          bundle.
-R3   A gain or offset change at a PRB start    serious   The configuration is applied at a         ring             planned
+R3   A gain or offset change at a PRB start    serious   The configuration is applied at a         ring             passes
      reaches results of the previous PRB                 symbol's first PRB. The gain shift
      still in the pipeline, which are then               travels with the valid bit, and the
      rounded or labelled with the new value.             offset and PRB index with the compressor
                                                          bank.
-R4   After one late weight set every later     serious   A wgt_first beat always restarts the      swap             planned
+R4   After one late weight set every later     serious   A wgt_first beat always restarts the      swap             passes
      slot uses the previous slot's weights,              inactive set, completeness counts
      because the late set waits complete with            accepted beats, and wgt_ready is low
      wgt_ready low and the next strobe swaps             only while a swap is armed.
      it in.
-R5   The swap point followed the arrival time  serious   An armed swap binds to the first symbol   swap             planned
+R5   The swap point followed the arrival time  serious   An armed swap binds to the first symbol   swap             passes
      of the strobe, so a strobe near the slot            whose smp_first beat is accepted after
      boundary could move the swap one symbol             the strobe. The interface states the
      early or late.                                      strobe window.
-R6   A port accepts a beat at the edge where   serious   smp_ready, wgt_ready and bm_valid are     rst_core,        planned
+R6   A port accepts a beat at the edge where   serious   smp_ready, wgt_ready and bm_valid are     rst_core,        passes
      its reset asserts, and the beat is lost             gated by the domain's reset after their   rst_ring,
      when the port register clears.                      flops. S2 changed the gating reset to     rst_both
                                                          the synchronized one.
-R7   A gated valid flop that starts at one     serious   Every clock gate is held open during      rst_both,        planned
+R7   A gated valid flop that starts at one     serious   Every clock gate is held open during      rst_both,        passes
      keeps its value through a synchronous               reset, and the minimum reset length       four-state
      reset while its clock gate is closed,               covers the synchronizer and the deepest   simulation
      and injects results into the first PRB.             pipeline.
-R8   Saturations arrive in pairs every 8       serious   The counters count in clk, and their      saturate         planned
+R8   Saturations arrive in pairs every 8       serious   The counters count in clk, and their      saturate         passes
      cycles, but a ring-domain counter fed               values are mirrored into the ring
      through a crossing of about 21 clk                  domain.
      cycles counts only about 70 of 192.
-R9   A ring-only reset sent default values to  serious   A ring-only reset leaves the core's copy  rst_core,        planned
+R9   A ring-only reset sent default values to  serious   A ring-only reset leaves the core's copy  rst_core,        passes
      the core, and a core-only reset lost the            unchanged. After its own reset the core   rst_ring
      values already delivered.                           requests the ring's current values.
-R10  A 60 ps macro clock offset built from     serious   Offsets are set to balance SS against     clock script,    planned
+R10  A 60 ps macro clock offset built from     serious   Offsets are set to balance SS against     clock script,    misses
      buffers is about 35 ps at FF while the              FF, near macros are fed from trunk taps   hold-buffer
      counted latency stays 60 ps, so skew                at the far depth, and about two hold      script
      grows by about 25 ps and the 50 ps macro            buffers per macro input are budgeted.
      input hold fails.
-R11  The column banks' clock pins lie about    serious   The clk pin enters beside bank 8, the     trial clock      planned
+R11  The column banks' clock pins lie about    serious   The clk pin enters beside bank 8, the     trial clock      misses
      323 um from a root under bank 8. A stock            trunk runs on M5 to M7 with its own wire  tree, clock
      tree reaches them at about 330 ps, over             resistance, and the far pins are          script
      the 350 ps cap with the 60 ps latency.              budgeted at 290 ps. The upper banks are
                                                          turned over if the trial misses.
-R12  The select budget took 150 um of wire,    serious   The budget uses 280 um, 25 ps setup and   placement        planned
+R12  The select budget took 150 um of wire,    serious   The budget uses 280 um, 25 ps setup and   placement        passes
      but the farthest read data pin is about             27 ps of clock OCV, and leaves 251 ps
      280 um from the lanes, and its setup and            (specification, section 6.3).
      derate lines were about 12 ps short.
-R13  The two accumulators finish on adjacent   lesser    The round, exponent and compressor write  workload         planned
+R13  The two accumulators finish on adjacent   lesser    The round, exponent and compressor write  workload         passes
      cycles, not one every 8 cycles.                     stages accept two results on consecutive
                                                          cycles.
-R14  The kit's fakeregfile_128x64 model has    lesser    The wrappers are simulated with the       swap             planned
+R14  The kit's fakeregfile_128x64 model has    lesser    The wrappers are simulated with the       swap             passes
      the wrong ports and the fakeram7 models             project's own macro models.
      OR new data into old, so a second weight
      set reads back corrupted.
-R15  The 1.6 ratio was applied to the core,    lesser    The core is inset by equal margins from   floorplan check  planned
+R15  The 1.6 ratio was applied to the core,    lesser    The core is inset by equal margins from   floorplan check  passes
      but it belongs to the die.                          a 1.6 die (specification, section 5.1).
-R16  One idle cycle at each PRB start gives    lesser    The goal stays. The next PRB starts in    workload         planned
+R16  One idle cycle at each PRB start gives    lesser    The goal stays. The next PRB starts in    workload         passes
      27,666 cycles per symbol, over the                  the cycle after the previous one ends.
      27,648 goal.
-S1   A slot without uplink samples leaves the  serious   An armed swap is applied at once when no  swap             planned
+S1   A slot without uplink samples leaves the  serious   An armed swap is applied at once when no  swap             passes
      armed swap waiting for an smp_first beat            sample beats are held and no PRB is in
      with wgt_ready low, so the next set                 progress.
      cannot load and the next slot runs on
      the wrong set.
-S2   An asynchronously asserted reset changes  serious   Both resets are synchronized for          rst_core,        planned
+S2   An asynchronously asserted reset changes  serious   Both resets are synchronized for          rst_core,        passes
      smp_ready, wgt_ready and bm_valid                   assertion and release by two flops, so    rst_ring,
      between clock edges, where the                      the ports change only on a clock edge.    rst_both
      neighbours' synchronous logic samples
      them.
-S3   After a clk reset in mid-traffic the      serious   No set is active after reset. Sample      rst_core         planned
+S3   After a clk reset in mid-traffic the      serious   No set is active after reset. Sample      rst_core         passes
      slice can combine samples framed from               beats are discarded until a set is
      the middle of a symbol with a weight set            active and an smp_first beat frames a
      that was never loaded.                              symbol.
-S4   The outcome of a wgt_swap strobe in the   serious   The strobe acts on the state before the   swap             planned
+S4   The outcome of a wgt_swap strobe in the   serious   The strobe acts on the state before the   swap             passes
      same cycle as a wgt_first beat was not              beat. The beat is held and goes to the
      defined.                                            new inactive set.
-S5   The 273-PRB carrier does not fill 16      lesser    Every slice receives 18 PRBs of samples   random           planned
+S5   The 273-PRB carrier does not fill 16      lesser    Every slice receives 18 PRBs of samples   specification    stated
      slices of 18 PRBs, and nothing said what            and weights, zeros above the carrier,
      the last slice receives for PRBs 273 to             and the beam receiver discards PRB
      287.                                                indices above 272.
@@ -118,5 +119,7 @@ The bench runs and scripts are those of the specification, section 9. The
 trial clock tree is built on the first placement, before the outline is
 frozen, and the clock script reads its arrivals. The placement run reports
 the placed timing of the weight-select paths at SS for each bank. A status
-changes from planned only when its run passes and checks the case in the
-table.
+reads passes only where the named run passes and checks the case in the
+table. R10 and R11 miss: both trial trees exceed the insertion and skew
+targets. S5 changes nothing inside the slice, which always sees 18 PRBs, so
+it is stated in the interface specification and has no test of its own.

@@ -457,28 +457,37 @@ before the RTL, and follows *bfc_slice interface*. Its generator writes the
 test inputs into ``tests/cases/``. The self-checking top-level testbench is
 written from the specifications by an engineer other than the RTL's author.
 It checks every beam beat, counter and register read against the model. The
-following table gives its runs, which together are planned to take less than
-40 s.
+following table gives its twelve runs, which take about 10 s together in
+Verilator.
 
-============  ==========================================================================
-Run           Content
-============  ==========================================================================
-workload      Two symbols at full rate after a weight load and swap. Prints
-              ``FIGURE symbol_cycles N``, the cycles between the first beam beats of
-              two symbols (at most 27,648), and gives the activity for power.
-stalls        Random gaps on the sample, weight and beam streams.
-swap          Strobes on time, at both window edges, early, with an incomplete set,
-              with a ``wgt_first`` beat, in a slot without samples, over three sets.
-ring          Register accesses at 250 MHz during traffic. Offset changes across the
-              8-bit boundary and gain changes in every cycle phase near a symbol start.
-rst_core      ``rst_n`` alone at its minimum length, in each cycle of a beat and of a
-              crossing, with an access in the first cycle after it ends.
-rst_ring      The same for ``ring_rst_n``, released at every byte position of a frame.
-rst_both      Both resets at their minimum lengths together and overlapping, from a
-              random start state.
-saturate      Full-scale samples and every gain shift, with the saturation counter.
-random        Random traffic, gains, offsets up to 270 and sample protocol errors.
-============  ==========================================================================
+=========================  ===============================================================
+Run                        Content
+=========================  ===============================================================
+workload                   Weight load and swap, then two symbols at full rate while the
+                           next set loads. Prints ``FIGURE symbol_cycles N``, the cycles
+                           between the first beam beats of the two symbols.
+stalls                     Gaps on the sample, weight and beam streams, starved samples
+                           and a long ``bm_ready`` stall.
+swap                       Strobes in the window, at both of its edges and just outside
+                           it, an incomplete set, a late set, a strobe with a
+                           ``wgt_first`` beat and with the 4,608th beat, a strobe while
+                           armed, a slot without samples, the dropped-swap counter at 255.
+ring                       Accesses during traffic, cut frames and stray bytes, the offset
+                           across 255, configuration changes in every phase of a PRB start
+                           and of a crossing, a ring reset released at every byte of a frame.
+rst_core                   ``rst_n`` alone for 16 cycles in mid-traffic, in each cycle of
+                           the weight gather and of the crossings, from a random start, with
+                           beats in the first cycle after it.
+rst_ring                   ``ring_rst_n`` alone during a symbol and in each cycle of a
+                           configuration crossing; the core keeps its traffic.
+rst_both                   Both resets together, and a ring reset during the core's
+                           configuration request, from a random start.
+saturate                   Full-scale PRBs at every gain shift, the saturation counter at 255.
+saturate with test_mode    The same with the reset synchronizers bypassed.
+random (two seeds)         Random configuration, gaps and swap timing.
+protocol                   Samples with no active set, beats before the first
+                           ``smp_first``, misplaced and missing first beats, counters at 255.
+=========================  ===============================================================
 
 9.2 Sign-off and the project's scripts
 --------------------------------------

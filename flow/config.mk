@@ -94,6 +94,7 @@ export PLACE_DENSITY = 0.70
 
 # Port budgets count from the built tree, so timing repair waits until the
 # constraints are read again in the hook.
+export PRE_CTS_TCL            = flow/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/cts.tcl
 

@@ -7,6 +7,11 @@
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 
+# The macro clock pins join the tree here, and the reference pins of the port
+# budgets are chosen again with them in place.
+source flow/macro_clock.tcl
+source $::env(FUNC_SDC)
+
 estimate_parasitics -placement
 repair_timing_helper
 

@@ -1,0 +1,19 @@
+.. ============================================================================
+.. runs.rst  Table of the implementation runs
+.. ============================================================================
+
+==========
+Runs
+==========
+
+Each run that decided something has a record in this folder. The following
+table lists them. Timing is at SS (setup) and FF (hold) with the flow's own
+estimates before routing. A dash means the stage did not produce the figure.
+
+=====================  ========  ===========  =========  ========  ==========  ========  =====  ==========================
+Run                    Commit    Stage        WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC    Cell area (um2)
+=====================  ========  ===========  =========  ========  ==========  ========  =====  ==========================
+synthesis-count        3c571ed   synthesis    \-         \-        \-          \-        \-     4,083 (Liberty)
+placement              85f440e   placement    -13.1      -23.7     -18.9       \-        \-     4,742
+trial-clock-tree       85f440e   clock tree   -4.3       \-        repaired    \-        \-     5,274 (3,657 hold buffers)
+=====================  ========  ===========  =========  ========  ==========  ========  =====  ==========================

@@ -1,0 +1,93 @@
+# bfc_slice
+
+`bfc_slice` is the uplink beam-combining slice of a 64T64R massive-MIMO radio
+unit, hardened once in ASAP7 and placed 16 times on the chip. For each
+resource element it multiplies the 64 antenna samples (12-bit I/Q) by
+conjugate weights (8-bit I/Q) chosen per PRB and sums them into 16 beams,
+which leave as block floating point records. It runs at 1.0625 GHz (941 ps),
+covers 18 PRBs per symbol with 8 lanes, and holds 19 SRAM macros: nine
+256x256 weight banks, eight 128x64 sample banks and two 256x32 compressor
+banks. A byte-wide register ring on its own 250 MHz clock carries the
+configuration and counters.
+
+![Placed slice](doc/images/bfc_slice_placed.png)
+
+The placed slice (run `placement`): weight banks in four columns at the west
+and east edges and one at the south centre, sample banks centre-west,
+compressor banks north-east, logic in the centre.
+
+## Status
+
+The slice is **not signed off**. The RTL, reference model and testbench are
+complete at full size, and the flow reaches placement on the designed
+floorplan with placed timing within 14 ps of the period. The clock tree
+misses its insertion and skew targets, scan is not inserted yet, and no
+routed database, GDS or full sign-off run exists yet.
+
+The following table gives the targets against the measured figures. Figures
+come from commit 2d41497 unless the run says otherwise. Figures that rest on
+the abstract SRAM models are estimates.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Cycles per symbol (bench) | at most 27,648 | 27,648 | bench `workload` | met |
+| Bench runs | all pass | 12 of 12 | `signoff --only bench` | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants` | met |
+| Line and branch coverage | 90% | 100%, 100% | `signoff --only coverage` | met |
+| Logic cells | about 50,000 (estimate) | 32,932 at 8 lanes | runs/synthesis-count.rst | 34% below, stated |
+| Starting utilization | 56% | 55.99% | runs/placement.rst | met |
+| Die ratio | 1.6 | 1.6000 (308.0 x 192.5 um) | runs/placement.rst | met, not frozen |
+| Setup at SS, placed | 0 ps | -13.1 ps (ideal clocks) | runs/placement.rst | open |
+| Clock insertion, SS | 350 ps | 534 ps (estimate) | runs/trial-clock-tree.rst | open |
+| Clock skew, SS | 80 ps | 168 ps (estimate) | runs/trial-clock-tree.rst | open |
+| Hold buffers | under 10% of cell area | 5.05% after the trial tree | runs/trial-clock-tree.rst | met so far |
+| SLVT share | at most 28% | 0.31% after the trial tree | runs/trial-clock-tree.rst | met so far |
+| No control output unknown after reset | none | 0 of 9,720 samples | `make check-fourstate` | met (RTL) |
+| Static IR drop | 3% per rail | not run | | open |
+| Setup and hold, routed, both modes | 0 ps | not run | | open |
+| DRC, LVS | clean | not run | | open |
+| Scan, 9 chains | 9 | not inserted | | open |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `models/` | Behavioural models of the three SRAM macros |
+| `tb/` | Self-checking testbench and the four-state bench |
+| `model/` | Bit-exact Python reference model and case generator |
+| `tests/cases/` | Generated test cases (`python3 model/gen_cases.py`) |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/` | ORFS settings, floorplan, pins, power grid, clock and checks |
+| `scripts/` | The project's own check scripts |
+| `signoff/` | Sign-off configuration, locked limits and open items |
+| `doc/` | Specification, interface, integration notes, review, verification |
+| `runs/` | Run table and records |
+
+## Tools
+
+The project needs the installed `signoff` command (its sign-off; only
+SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7 platform,
+OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
+
+## Commands
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs `signoff run signoff/bfc_slice.toml --only lock,design,bench,mutants`,
+the four-state simulation, the flow through global placement with its checks
+(unconstrained endpoints, unmatched constraints, illegal macros, unconnected
+supplies), `signoff run --early` on the placed database, and the floorplan
+check with its failing self-test.
+
+`make final` builds the GDS, and `make signoff` runs the whole sign-off and
+the project's scripts on it. `make picture STAGE=3_place` draws a layout
+picture, and `make report-weight-select STAGE=3_place` reports the weight
+select per bank.
+
+## Open items
+
+Open items stand in `signoff/pending`. The main ones are the clock tree,
+scan insertion, routing and the first full sign-off run.
