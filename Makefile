@@ -53,7 +53,7 @@ define run_stage
 	fi
 endef
 
-FLOORPLAN_FILES = $(wildcard flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pin_order.cfg)
+FLOORPLAN_FILES = $(wildcard flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pin_order.cfg flow/scan_replace.tcl)
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -68,7 +68,7 @@ floorplan: synth
 	$(call run_stage,floorplan,$(FLOORPLAN_FILES),synth,do-floorplan,$(DONT_USE),2_floorplan.odb,2_,Placement)
 
 global_place: floorplan
-	$(call run_stage,global_place,,floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(DONT_USE),3_3_place_gp.odb,3_,Clock tree)
+	$(call run_stage,global_place,flow/scan_stitch.tcl,floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(DONT_USE),3_3_place_gp.odb,3_,Clock tree)
 
 place: global_place
 	$(call run_stage,place,,global_place,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(DONT_USE),3_place.odb,3_,Clock tree)
@@ -102,6 +102,7 @@ ci:
 	PLACED_ODB=$(RESULTS)/3_3_place_gp.odb SYNTH_ODB=$(RESULTS)/1_synth.odb \
 	    MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 	$(MAKE) floorplan-selftest
+	$(MAKE) scan-shift scan-selftest
 
 # The floorplan check must fail on a database broken on purpose.
 .PHONY: floorplan-selftest
@@ -115,9 +116,30 @@ floorplan-selftest:
 	    echo "floorplan-selftest: the check failed the bad database, as it must"; \
 	fi
 
+# Shift through the nine chains of a stitched database. The shift must fail
+# on a copy of the netlist with one SI pin of chain 3 tied low, and on that
+# chain alone.
+SCAN_ODB    = $(RESULTS)/3_3_place_gp.odb
+SCAN_CHAINS = $(RESULTS)/scan_chains.txt
+
+.PHONY: scan-shift scan-selftest
+scan-shift: global_place
+	scripts/scan_shift.sh $(SCAN_ODB) $(SCAN_CHAINS) $(WORK)/scan_shift
+
+scan-selftest: global_place
+	if scripts/scan_shift.sh --break $(SCAN_ODB) $(SCAN_CHAINS) $(WORK)/scan_shift_broken; then \
+	    echo "scan-selftest: the shift passed a broken chain"; exit 1; \
+	elif ! grep -q '^SCAN SHIFT FAIL: 1 of 9 chains' $(WORK)/scan_shift_broken/shift.log || \
+	     ! grep -q '^chain 3 .* wrong, first' $(WORK)/scan_shift_broken/shift.log; then \
+	    echo "scan-selftest: the shift failed, but not on chain 3 alone"; exit 1; \
+	else \
+	    echo "scan-selftest: the shift failed the broken chain, as it must"; \
+	fi
+
 signoff: final
 	signoff run $(CONFIG)
 	$(MAKE) checks checks-selftest
+	$(MAKE) scan-shift SCAN_ODB=$(RESULTS)/6_final.odb
 	PLACED_ODB=$(RESULTS)/6_final.odb SYNTH_ODB=$(RESULTS)/1_synth.odb \
 	    MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
@@ -128,6 +150,12 @@ include flow/checks.mk
 report-weight-select:
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' STAGE_ODB=$(RESULTS)/$(STAGE).odb RUN_SCRIPT=scripts/report_weight_select.tcl \
 	    RUN_LOG_NAME_STEM=weight_select_$(STAGE) run
+
+# Assumed bump feed points for static IR, from the power grid of the floorplan
+.PHONY: power-sources
+power-sources:
+	ODB=$(RESULTS)/2_floorplan.odb OUT=signoff/bfc_slice.power.toml \
+	    openroad -exit -no_init scripts/bump_sources.tcl
 
 # ----------------------------------------------------------------------------
 # Layout pictures for the run records

@@ -78,6 +78,10 @@ export MACRO_PLACEMENT_TCL  = flow/floorplan.tcl
 export POST_MACRO_PLACE_TCL = flow/pins.tcl
 export PDN_TCL              = flow/pdn.tcl
 
+# Flops become scan flops at the floorplan. The outline still counts the
+# synthesized plain flops.
+export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
+
 # Signals stay below the chip grid's M8 and M9.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -87,6 +91,9 @@ export MAX_ROUTING_LAYER = M7
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY = 0.70
+
+# The chains are stitched in placement order once the cells stand.
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -56,7 +56,27 @@ timeout 600 openroad -exit -no_init -threads 4 "${work}/write_netlist.tcl" >"${w
 
 # The kit's models exist for RVT only. The flavours share their function, so
 # the copy names every cell by its RVT twin.
-sed -E 's/^(\s*[A-Za-z0-9]+_ASAP7_75t_)(L|SL)\b/\1R/' "${work}/netlist.v" >"${work}/netlist_sim.v"
+#
+# Every model switches in zero time, so a flop whose clock passes a few more
+# tree buffers than its neighbour's would take the neighbour's new value.
+# Each flop output in the copy is delayed by 20 ps to avoid that race.
+{
+    echo '`timescale 1ns/1ps'
+    sed -E 's/^(\s*[A-Za-z0-9]+_ASAP7_75t_)(L|SL)\b/\1R/' "${work}/netlist.v" | awk '
+        /^ *(SDFH|DFFHQN)[A-Za-z0-9]*_ASAP7_75t_R / { inside = 1 }
+        inside && match($0, /\.QN\([^)]*\)/) {
+            net = substr($0, RSTART + 4, RLENGTH - 5)
+            if (net !~ /^ *$/) {
+                count++
+                $0 = substr($0, 1, RSTART - 1) ".QN(flop_output_" count ")" substr($0, RSTART + RLENGTH)
+                delayed[count] = "  assign #0.02 " net " = flop_output_" count ";"
+            }
+        }
+        inside && /\);/ { inside = 0 }
+        /^endmodule/ { for (k = 1; k <= count; k++) print delayed[k] }
+        { print }
+    '
+} >"${work}/netlist_sim.v"
 
 # ----------------------------------------------------------------------------
 # Broken link

@@ -2,7 +2,7 @@
 # bfc_slice.toml  Sign-off configuration of the beam-combining slice
 # ============================================================================
 
-include = "signoff/bfc_slice.limits.toml"
+include = ["signoff/bfc_slice.limits.toml", "signoff/bfc_slice.power.toml"]
 design  = "design.json"
 
 [files]
@@ -64,6 +64,6 @@ reason = "bundles held by the sender from its request until the acknowledge, and
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "scan_en"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow replaces flops by scan flops and stitches the nine chains after synthesis"
+reason = "the flow replaces the flops by SDFH scan flops at the floorplan and stitches the nine chains after global placement, so scan_in is read and scan_out is driven only in the layout"
