@@ -248,25 +248,29 @@ is 1.6 times as wide as it is tall, and the core is inset by the same margin
    ``H_die = (5.2 m + sqrt(1.44 m^2 + 6.4 A_core)) / 3.2``,
    ``W_die = 1.6 H_die``
 
-and the core is ``W_die - 2m`` by ``H_die - 2m``, rounded down to whole rows
-(0.27 um) and sites (0.054 um). The inset is 2.16 um, eight rows. The outline
-is fixed at RTL freeze and from then on is held by a goal on the die area.
+and the core is ``W_die - 2m`` by ``H_die - 2m``, rounded to whole rows
+(0.27 um) and sites (0.054 um). The inset ``m`` is 1.08 um, four rows. The
+floorplan script computes the outline from the synthesized netlist at every
+run until RTL freeze. The outline is then fixed and held by a goal on the die
+area.
 
-The following table gives the outline for the planned 7,000 um2 of cells
-(estimate).
+The following table gives the outline from the first synthesized netlist
+(run ``placement`` in runs/), next to the plan's estimate.
 
-=====================  ===============  ===========
-Item                   Value            Note
-=====================  ===============  ===========
-Cells plus macros      35,086 um2       estimate
-Core area              62,654 um2       at 56%
-Core                   317.90 x 197.10  730 rows
-Die                    322.22 x 201.42  ratio 1.600
-Cells over free core   20%              estimate
-=====================  ===============  ===========
+=====================  ===================  ===================
+Item                   Plan (estimate)      First netlist
+=====================  ===================  ===================
+Cells                  7,000 um2            4,512.9 um2
+Cells plus macros      35,086 um2           32,599.3 um2
+Core area              62,654 um2           58,219.7 um2
+Core                   317.9 x 197.1 um     305.856 x 190.350 um
+Die                    322.2 x 201.4 um     308.016 x 192.510 um
+Die area               64,900 um2           59,296.2 um2
+=====================  ===================  ===================
 
-The core's own ratio is 1.613, slightly above 1.6, because the same margin
-is taken from both sides.
+The core's own ratio is slightly above 1.6, because the same margin is taken
+from both sides. Scan flops are swapped in after the outline is computed, so
+they count against the free area and not the starting utilization.
 
 5.2 Macro placement
 -------------------
@@ -286,7 +290,8 @@ Weight banks 4, 5          East inner column at x 237.4                    MX, R
 Weight banks 6, 7          East outer column, flush east at x 284.65       MX, R0
 Weight bank 8              South, just east of the centre line, flush      MX
 Input banks 0 to 7         Centre-west, two columns of four, pins east     MY
-Compressor banks 0, 1      Centre-east, pins west                          R0
+Compressor banks 0, 1      Centre-east, a channel above bank 8 or flush    R0
+                           with the north edge, pins west
 =========================  ==============================================  ===========
 
 The lanes and the adder tree sit in the centre above weight bank 8. The
@@ -302,8 +307,8 @@ banks along the north edge and four along the south, with the lanes between.
 
 A macro is placed flush with a core edge or at least 14 um from any other
 macro, so that no short row loses its tap cells. The channels between outer
-and inner columns are 14 um wide. Every macro has a placement keep-out of
-1.08 um (four rows) on all sides. The gaps between lower and upper banks hold
+and inner columns are 14 um wide. Rows end 2 um from every macro on all
+sides. The gaps between lower and upper banks hold
 the sample port registers (west) and the beam port registers (east).
 
 5.4 Pins

@@ -1,89 +1,106 @@
 # ============================================================================
-# macro_clock.tcl  Macro clock pins hung on register tree taps
+# macro_clock.tcl  Buffered trunk to the macro clock pins
 # ============================================================================
 
-# Each macro clock pin gets a buffer beside it, fed from the clock tree net
-# whose estimated arrival at the pin comes nearest the mean register arrival
-# less the macro's internal latency. The latencies are the specification's
-# estimates: 60 ps for 256x256, 40 ps for 128x64 and 30 ps for 256x32.
-set latency_ps {fakeram7_256x256 60 fakeregfile_128x64 40 fakeram7_256x32 30}
+# The macro pins get a trunk of their own from the clock root. Column banks
+# sit at the die corners, so their pins are reached by an H with its
+# vertical legs in the channels between the bank columns, which gives the
+# near and far pins of a column the same depth. The other macros hang on
+# branches of about the same depth, so that every macro pin leads the
+# registers by about its internal latency at both corners.
+# The far pins are about 310 um from the clock pin, beyond what LVT
+# repeaters reach inside the budget, so the trunk's few repeaters are SLVT.
+set ::macro_repeater BUFx24_ASAP7_75t_SL
 
-# Buffer delay and wire slope at SS, read off the first tree of this block
-set buffer_ps      22.0
-set wire_ps_per_um 0.12
-
-set block  [ord::get_db_block]
-set dbu    [$block getDbUnitsPerMicron]
-set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-
-estimate_parasitics -placement
-set target_mean [mean_clock_arrival clk slow]
-
-# ----------------------------------------------------------------------------
-# Taps: every clock tree buffer output on clk
-# ----------------------------------------------------------------------------
-
-set taps {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net eq "NULL"} continue
-    set pin [sta::find_pin "[$inst getName]/Y"]
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $arrivals clk slow]} continue
-    set arrival [sta::time_sta_ui [dict get $arrivals clk slow]]
-    lassign [$output getAvgXY] found x y
-    lappend taps [list $net $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+proc macro_buffer {name from x y} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $::macro_repeater]
+    set inst [odb::dbInst_create $block $master clkbuf_macro_$name]
+    set net  [odb::dbNet_create $block clknet_macro_$name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [$block findNet $from]
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return [$net getName]
 }
-puts "macro_clock.tcl: [llength $taps] taps, mean register arrival $target_mean ps"
 
-# ----------------------------------------------------------------------------
-# One buffer per macro clock pin
-# ----------------------------------------------------------------------------
+# A chain of repeaters through the given points, returning the last net
+proc macro_chain {name from points} {
+    set net $from
+    set index 0
+    foreach {x y} $points {
+        set net [macro_buffer ${name}_$index $net $x $y]
+        incr index
+    }
+    return $net
+}
 
-set count 0
-foreach entry $::macro_clock_pins {
-    lassign $entry iterm original
-    set macro [$iterm getInst]
-    set cell  [[$macro getMaster] getName]
-    set wanted [expr {$target_mean - [dict get $latency_ps $cell]}]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set pin_x [expr {$pin_x / double($dbu)}]
-    set pin_y [expr {$pin_y / double($dbu)}]
-
-    set best ""
-    set best_error 1e9
-    foreach tap $taps {
-        lassign $tap net arrival tap_x tap_y
-        set distance [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]
-        set estimate [expr {$arrival + $buffer_ps + $wire_ps_per_um * $distance}]
-        set error [expr {abs($estimate - $wanted)}]
-        if {$error < $best_error} {
-            set best $net
-            set best_error $error
+# Connects the named pins of every macro whose name starts with prefix
+proc macro_pin {prefix pins net} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        if {![string equal -length [string length $prefix] $prefix [string map {\\ {}} [$inst getName]]]} continue
+        foreach pin $pins {
+            [$inst findITerm $pin] connect [$block findNet $net]
         }
     }
+}
 
-    # The buffer stands just outside the macro on its pin edge
-    set box [$macro getBBox]
-    set x_center [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set side [expr {$pin_x < $x_center ? -3.0 : 3.0}]
-    set buffer_x [expr {int(($pin_x + $side) * $dbu)}]
-    set buffer_y [expr {int($pin_y * $dbu)}]
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
 
-    set name "clkbuf_macro_$count"
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block "clknet_macro_$count"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $buffer_x $buffer_y
-    $buffer setPlacementStatus PLACED
-    puts [format "macro_clock.tcl: %s/%s wants %.1f ps, tap %s off by %.1f ps" \
-        [$macro getName] [[$iterm getMTerm] getName] $wanted [$best getName] $best_error]
-    incr count
+set centre [macro_chain centre $::clock_trunk_net {146 98}]
+set west   [macro_chain west   $centre {106 98}]
+set east   [macro_chain east   $centre {205 98}]
+
+# ----------------------------------------------------------------------------
+# Column banks
+# ----------------------------------------------------------------------------
+
+# The outer banks hang on legs in the channels beside them, and the inner
+# banks on legs just outside their pin edges, so no bank pin is driven back
+# across a macro.
+set west_column [macro_chain west_column $west {41 98}]
+set east_column [macro_chain east_column $east {267 98}]
+macro_pin {u_wstore.g_bank[1]} clk [macro_chain north_west $west_column {41 145 41 188}]
+macro_pin {u_wstore.g_bank[0]} clk [macro_chain south_west $west_column {41 51 41 5}]
+macro_pin {u_wstore.g_bank[7]} clk [macro_chain north_east $east_column {267 145 267 188}]
+macro_pin {u_wstore.g_bank[6]} clk [macro_chain south_east $east_column {267 51 267 5}]
+macro_pin {u_wstore.g_bank[3]} clk [macro_chain north_west_inner $west {85 145 85 188}]
+macro_pin {u_wstore.g_bank[2]} clk [macro_chain south_west_inner $west {85 51 85 5}]
+macro_pin {u_wstore.g_bank[5]} clk [macro_chain north_east_inner $east {220 145 220 188}]
+macro_pin {u_wstore.g_bank[4]} clk [macro_chain south_east_inner $east {220 51 220 5}]
+
+# ----------------------------------------------------------------------------
+# Bank 8, input and compressor banks
+# ----------------------------------------------------------------------------
+
+# Bank 8 sits beside the clock pin and is fed from the east leg, at the
+# depth of the column banks.
+set south [macro_chain south $east {195 55 160 8}]
+macro_pin {u_wstore.g_bank[8]} clk $south
+
+set input_low  [macro_chain input_low  $west {111 78}]
+set input_high [macro_chain input_high $west {111 145}]
+foreach {bank node x y} [list 0 $input_low 106 61 1 $input_low 106 94 4 $input_low 128 61 5 $input_low 128 94 \
+                              2 $input_high 106 128 3 $input_high 106 162 6 $input_high 128 128 7 $input_high 128 162] {
+    macro_pin "u_ibuf.g_bank\[$bank\]" {rclk wclk} [macro_chain input_$bank $node [list $x $y]]
+}
+
+set compressor [macro_chain compressor $east {201 125}]
+macro_pin {u_comp.g_bank[0]} clk [macro_chain compressor_0 $compressor {201 149}]
+macro_pin {u_comp.g_bank[1]} clk [macro_chain compressor_1 $compressor {201 188}]
+
+# Every macro clock pin must be on the trunk now
+foreach entry $::macro_clock_pins {
+    set iterm [lindex $entry 0]
+    if {[$iterm getNet] eq "NULL"} {
+        error "macro_clock.tcl: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock"
+    }
 }
 
 global_connect

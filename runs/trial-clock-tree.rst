@@ -54,14 +54,52 @@ Bank    From clk port    SS pin / effective  FF pin / effective
 5       264 um           399 / 459 ps        268 / 328 ps
 ======  ===============  ==================  ==================
 
+Designed tree
+=============
+
+The causes were then read off the trees and fixed one at a time, each try a
+full clock tree stage on the same placed database, measured with the same
+script at SS and FF (scripts now in ``flow/clock.tcl`` and
+``flow/macro_clock.tcl``). The following table gives the tries.
+
+=====  =====================================================  ==========  ==========  =======  ==========
+Try    Change and reason                                      SS ins/sk   FF ins/sk   WNS      Hold bufs
+=====  =====================================================  ==========  ==========  =======  ==========
+B1     Root buffer at the pin and a trunk to the middle; the  611/305     446/221     -42      3,532
+       port driver ran 130 um unbuffered (88 ps). Own
+       macro H-trunk in LVT.
+C1     Clock gates moved to their flops' centroid; gates sat  568/261     419/194     -46      1,334
+       up to 96 um from their flops.
+D1     Own clock-gate level: four quadrant buffers drive the  513/207     396/171     +0.3     2,013
+       gates, the tree builder only below them. It had
+       padded the ungated root with up to seven delay
+       buffers (about 210 ps) to match the gated branches.
+D2     Quadrant buffers at their gates' centroid; macro       393/101     293/98      +0.5     1,651
+       trunk in SLVT BUFx24, inner banks on their own legs.
+D3     D2 with clusters of 30 sinks within 60 um.             410/118     293/98      +2.5     1,533
+=====  =====================================================  ==========  ==========  =======  ==========
+
+Try D2 is the tree that the flow's scripts now build. Its figures come from
+copies of those scripts run on the placed database without scan, not yet
+from a whole flow run. It still misses both targets. The far column
+banks 0, 1 and 7 arrive at 302 to 306 ps at SS, about 365 ps with the 60 ps
+inside the macro, against the plan's 290 ps budget. The ungated flops arrive
+latest (up to 393 ps), and at FF the macro trunk shrinks to about 0.75 of its
+SS delay while the gated lane flops do not, which is the review's case R10.
+
+Note that the clock script estimates clock wires with the platform's
+51 ohm/um where the tree was built for M5's 19 ohm/um, until it is given
+extracted parasitics. The routed tree is expected to read faster; no routed
+figure exists yet.
+
 Diagnosis and next step
 =======================
 
-Both trees miss the 350 ps insertion and 80 ps skew targets. The register
-tree itself already reaches 350 to 420 ps at SS, because the tree builder
-treats the 32 clock gates as macro sinks: an H-tree runs to the gates and a
-second tree runs below each gate. The far macros have no tree buffer near
-them, so a single tap buffer cannot reach them in time. The next tree needs
-fewer levels to the gated flops and a buffered spine from an early trunk tap
-to each far macro, with repeaters every 50 to 70 um, as the clocking plan
-describes. Turning the upper banks over (plan section 8) stays in reserve.
+Every tree so far misses the 350 ps insertion and 80 ps skew targets. The
+far corner banks cannot be reached in time from the south-centre pin with
+repeaters of about 45 to 50 ps per 50 um, so the next step is the plan's own
+fallback: the upper banks turned over (R180 west, MX east), which brings the
+worst clock pin from 311 um to about 227 um from the pin. The ungated flops
+are to be split into smaller groups with at most two levels below the gate
+level, and the macro trunk moved about 15 ps earlier against the lanes to
+even out SS and FF.
