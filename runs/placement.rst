@@ -70,6 +70,27 @@ placement. The placer pulled the bank gating cells to the centre instead of
 next to the bank pins, so about 2,300 select wires cross the channels. That
 is a routing risk to be read at global route.
 
+With scan
+=========
+
+Commit 3c0353f swaps the flops for SDFH scan flops at the floorplan and
+stitches the nine chains after global placement. The clean-checkout CI run of
+that commit placed the slice globally with scan. The following lines are from
+its reports and checks.
+
+.. code-block:: text
+
+   global place report_wns:  wns max -42.12
+   global place report_tns:  tns max -492.64
+   PASS     floorplan_utilization  starting 55.99% (cells 4512.9 um2, macros 28086.4 um2, core 58219.7 um2), placed 57.29%
+   PASS     floorplan_scan  chain lengths 452 451 451 451 451 451 451 451 95
+   SCAN SHIFT PASS: 9 chains
+
+The scan flops' 28 ps setup (16 ps for the plain flop) and their larger cells
+take about 29 ps from the worst path, which is still the ``smp_valid`` path
+into the PRB counter. The slice stays within 5% of the period at placement.
+Repair after the clock tree reached +0.5 ps in the clock tree tries.
+
 Not checked here
 ================
 

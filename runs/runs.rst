@@ -15,6 +15,7 @@ Run                    Commit    Stage        WNS (ps)   TNS (ps)  Hold (ps)   O
 =====================  ========  ===========  =========  ========  ==========  ========  =====  ==========================
 synthesis-count        3c571ed   synthesis    \-         \-        \-          \-        \-     4,083 (Liberty)
 placement              85f440e   placement    -13.1      -23.7     -18.9       \-        \-     4,742
+placement (scan)       3c0353f   placement    -42.1      -492.6    \-          \-        \-     \-
 trial-clock-tree       85f440e   clock tree   -4.3       \-        repaired    \-        \-     5,274 (3,657 hold buffers)
-trial-clock-tree (D2)  3c0353f   clock tree   +0.5       \-        repaired    \-        \-     1,651 hold buffers
+trial-clock-tree (D2)  949d49a   clock tree   +0.5       \-        repaired    \-        \-     1,651 hold buffers
 =====================  ========  ===========  =========  ========  ==========  ========  =====  ==========================

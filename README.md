@@ -19,34 +19,36 @@ compressor banks north-east, logic in the centre.
 ## Status
 
 The slice is **not signed off**. The RTL, reference model and testbench are
-complete at full size, and the flow reaches placement on the designed
-floorplan with placed timing within 14 ps of the period. The clock tree
-misses its insertion and skew targets, scan is not inserted yet, and no
-routed database, GDS or full sign-off run exists yet.
+complete at full size. The flow reaches placement on the designed floorplan
+with full scan (nine chains) and placed timing 42 ps short of the period at
+SS. The clock tree is designed but still misses its insertion and skew
+targets. No routed database of the current flow, no GDS and no full sign-off
+run exist yet.
 
-The following table gives the targets against the measured figures. Figures
-come from commit 2d41497 unless the run says otherwise. Figures that rest on
-the abstract SRAM models are estimates.
+The following table gives the targets against the measured figures. Each
+figure names its run; the records in runs/ give the commit of each run. This
+table was written at commit 949d49a. Figures that rest on the abstract SRAM
+models are estimates.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Cycles per symbol (bench) | at most 27,648 | 27,648 | bench `workload` | met |
-| Bench runs | all pass | 12 of 12 | `signoff --only bench` | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants` | met |
-| Line and branch coverage | 90% | 100%, 100% | `signoff --only coverage` | met |
+| Cycles per symbol (bench) | at most 27,648 | 27,648 | bench `workload`, 3c0353f | met |
+| Bench runs | all pass | 12 of 12 | `signoff --only bench`, 3c0353f | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants`, 3c0353f | met |
+| Line and branch coverage | 90% | 100%, 100% | `signoff --only coverage`, 2d41497 | met |
 | Logic cells | about 50,000 (estimate) | 32,932 at 8 lanes | runs/synthesis-count.rst | 34% below, stated |
-| Starting utilization | 56% | 55.99% | runs/placement.rst | met |
-| Die ratio | 1.6 | 1.6000 (308.0 x 192.5 um) | runs/placement.rst | met, not frozen |
-| Setup at SS, placed | 0 ps | -13.1 ps (ideal clocks) | runs/placement.rst | open |
-| Clock insertion, SS | 350 ps | 534 ps (estimate) | runs/trial-clock-tree.rst | open |
-| Clock skew, SS | 80 ps | 168 ps (estimate) | runs/trial-clock-tree.rst | open |
-| Hold buffers | under 10% of cell area | 5.05% after the trial tree | runs/trial-clock-tree.rst | met so far |
-| SLVT share | at most 28% | 0.31% after the trial tree | runs/trial-clock-tree.rst | met so far |
-| No control output unknown after reset | none | 0 of 9,720 samples | `make check-fourstate` | met (RTL) |
+| Starting utilization | 56% | 55.99% | `make ci`, 3c0353f | met |
+| Die ratio | 1.6 | 1.6000 (308.0 x 192.5 um) | `make ci`, 3c0353f | met, not frozen |
+| Scan chains | 8 on clk, 1 on ring_clk | 452, 451 x 7, 95; shift passes | `make ci`, 3c0353f | met (placed) |
+| Setup at SS, placed with scan | 0 ps | -42.1 ps (ideal clocks) | `make ci`, 3c0353f | open |
+| Clock insertion, SS / FF | 350 ps | 393 / 293 ps (estimate) | runs/trial-clock-tree.rst, try D2 | open |
+| Clock skew, SS / FF | 80 ps | 101 / 98 ps (estimate) | runs/trial-clock-tree.rst, try D2 | open |
+| Hold buffers | under 10% of cell area | 5.05% (stock tree, no scan) | runs/trial-clock-tree.rst | met so far |
+| SLVT share | at most 28% | 0.31% (stock tree, no scan) | runs/trial-clock-tree.rst | met so far |
+| No control output unknown after reset | none | 0 of 9,720 samples | `make check-fourstate`, 3c0353f | met (RTL) |
 | Static IR drop | 3% per rail | not run | | open |
 | Setup and hold, routed, both modes | 0 ps | not run | | open |
 | DRC, LVS | clean | not run | | open |
-| Scan, 9 chains | 9 | not inserted | | open |
 
 ## Layout of the repository
 
@@ -79,8 +81,9 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/bfc_slice.toml --only lock,design,bench,mutants`,
 the four-state simulation, the flow through global placement with its checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
-supplies), `signoff run --early` on the placed database, and the floorplan
-check with its failing self-test.
+supplies), `signoff run --early` on the placed database, the floorplan check
+and the scan shift simulation, each with its failing self-test. It took 18
+minutes on a clean checkout with 4 threads.
 
 `make final` builds the GDS, and `make signoff` runs the whole sign-off and
 the project's scripts on it. `make picture STAGE=3_place` draws a layout
@@ -89,5 +92,7 @@ select per bank.
 
 ## Open items
 
-Open items stand in `signoff/pending`. The main ones are the clock tree,
-scan insertion, routing and the first full sign-off run.
+Open items stand in `signoff/pending`, which is empty while no full sign-off
+run exists. The open work is the clock tree (the far corner banks, see
+runs/trial-clock-tree.rst), routing of the current flow, the first full
+sign-off run in both modes, static IR and the outline freeze.
