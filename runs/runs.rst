@@ -18,4 +18,5 @@ placement              85f440e   placement    -13.1      -23.7     -18.9       \
 placement (scan)       3c0353f   placement    -42.1      -492.6    \-          \-        \-     \-
 trial-clock-tree       85f440e   clock tree   -4.3       \-        repaired    \-        \-     5,274 (3,657 hold buffers)
 trial-clock-tree (D2)  949d49a   clock tree   +0.5       \-        repaired    \-        \-     1,651 hold buffers
+clock tree with scan   949d49a   clock tree   +0.9       \-        +10 margin  \-        \-     5,362.5 (1.64% hold)
 =====================  ========  ===========  =========  ========  ==========  ========  =====  ==========================

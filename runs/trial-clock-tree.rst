@@ -92,6 +92,30 @@ Note that the clock script estimates clock wires with the platform's
 extracted parasitics. The routed tree is expected to read faster; no routed
 figure exists yet.
 
+Whole flow with scan
+====================
+
+The flow of commit 949d49a was then run on a clean checkout through the clock
+tree (``make cts``), with scan in and the D2 tree built by ``flow/clock.tcl``
+and ``flow/macro_clock.tcl``. The following lines are from its log and the
+project's scripts.
+
+.. code-block:: text
+
+   clock.tcl: 27 macro clock pins taken off the tree
+   clock.tcl: 37 branch nets for the tree builder
+   final |  1 |  62 | 1 | 0 | 2 | +0.0% |  0.890 | -609.5 | 0.0 | 0 | g_lane\[6\].u_lane.im_saved\[7\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 1207 hold buffers.
+   check_clock: FAIL  SS clk insertion 393 ps, skew 142 ps (3638 sinks); ring_clk insertion 94 ps, skew 13 ps (97 sinks)
+   check_clock: FAIL  FF clk insertion 293 ps, skew 109 ps (3638 sinks); ring_clk insertion 63 ps, skew 14 ps (97 sinks)
+   check_hold_buffers: PASS  hold buffers 1.64% of cell area (1207 cells, 88.0 of 5362.5 um2)
+   check_vt: PASS  SLVT 0.52% (206 of 39730 cells), limit 28%
+
+After repair, setup slack at SS is +0.9 ps and hold is met with its 10 ps
+margin at FF, both on placement estimates. Skew reads 142 ps at SS here
+against 101 ps on the database without scan, because the scan flops move the
+ungated groups. Both clock targets are still missed.
+
 Diagnosis and next step
 =======================
 

@@ -19,15 +19,15 @@ compressor banks north-east, logic in the centre.
 ## Status
 
 The slice is **not signed off**. The RTL, reference model and testbench are
-complete at full size. The flow reaches placement on the designed floorplan
-with full scan (nine chains) and placed timing 42 ps short of the period at
-SS. The clock tree is designed but still misses its insertion and skew
-targets. No routed database of the current flow, no GDS and no full sign-off
+complete at full size. The flow reaches the clock tree on the designed
+floorplan with full scan (nine chains), and setup and hold are met after
+repair on placement estimates. The clock tree still misses its insertion and
+skew targets. No routed database of the current flow, no GDS and no full sign-off
 run exist yet.
 
 The following table gives the targets against the measured figures. Each
 figure names its run; the records in runs/ give the commit of each run. This
-table was written at commit 949d49a. Figures that rest on the abstract SRAM
+table was written after commit 949d49a. Figures that rest on the abstract SRAM
 models are estimates.
 
 | Target | Limit | Measured | Run | State |
@@ -41,10 +41,11 @@ models are estimates.
 | Die ratio | 1.6 | 1.6000 (308.0 x 192.5 um) | `make ci`, 3c0353f | met, not frozen |
 | Scan chains | 8 on clk, 1 on ring_clk | 452, 451 x 7, 95; shift passes | `make ci`, 3c0353f | met (placed) |
 | Setup at SS, placed with scan | 0 ps | -42.1 ps (ideal clocks) | `make ci`, 3c0353f | open |
-| Clock insertion, SS / FF | 350 ps | 393 / 293 ps (estimate) | runs/trial-clock-tree.rst, try D2 | open |
-| Clock skew, SS / FF | 80 ps | 101 / 98 ps (estimate) | runs/trial-clock-tree.rst, try D2 | open |
-| Hold buffers | under 10% of cell area | 5.05% (stock tree, no scan) | runs/trial-clock-tree.rst | met so far |
-| SLVT share | at most 28% | 0.31% (stock tree, no scan) | runs/trial-clock-tree.rst | met so far |
+| Clock insertion, SS / FF | 350 ps | 393 / 293 ps (estimate) | runs/trial-clock-tree.rst, whole flow 949d49a | open |
+| Clock skew, SS / FF | 80 ps | 142 / 109 ps (estimate) | runs/trial-clock-tree.rst, whole flow 949d49a | open |
+| Setup / hold after clock tree repair | 0 ps | +0.9 ps SS / met FF (estimates) | runs/trial-clock-tree.rst, whole flow 949d49a | met before routing |
+| Hold buffers | under 10% of cell area | 1.64% | runs/trial-clock-tree.rst, whole flow 949d49a | met so far |
+| SLVT share | at most 28% | 0.52% | runs/trial-clock-tree.rst, whole flow 949d49a | met so far |
 | No control output unknown after reset | none | 0 of 9,720 samples | `make check-fourstate`, 3c0353f | met (RTL) |
 | Static IR drop | 3% per rail | not run | | open |
 | Setup and hold, routed, both modes | 0 ps | not run | | open |
