@@ -19,4 +19,5 @@ placement (scan)       3c0353f   placement    -42.1      -492.6    \-          \
 trial-clock-tree       85f440e   clock tree   -4.3       \-        repaired    \-        \-     5,274 (3,657 hold buffers)
 trial-clock-tree (D2)  949d49a   clock tree   +0.5       \-        repaired    \-        \-     1,651 hold buffers
 clock tree with scan   949d49a   clock tree   +0.9       \-        +10 margin  \-        \-     5,362.5 (1.64% hold)
+first-route            85f440e   GDS          -81.0      -8,456    -19.7       0         1      5,469.2
 =====================  ========  ===========  =========  ========  ==========  ========  =====  ==========================

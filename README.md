@@ -22,8 +22,9 @@ The slice is **not signed off**. The RTL, reference model and testbench are
 complete at full size. The flow reaches the clock tree on the designed
 floorplan with full scan (nine chains), and setup and hold are met after
 repair on placement estimates. The clock tree still misses its insertion and
-skew targets. No routed database of the current flow, no GDS and no full sign-off
-run exist yet.
+skew targets. One earlier flow (before scan, stock clock tree) was routed to
+GDS and judged by sign-off group: DRC and LVS pass, and setup, hold, slew, IR
+and one router marker miss. No whole sign-off run exists yet.
 
 The following table gives the targets against the measured figures. Each
 figure names its run; the records in runs/ give the commit of each run. This
@@ -47,9 +48,10 @@ models are estimates.
 | Hold buffers | under 10% of cell area | 1.64% | runs/trial-clock-tree.rst, whole flow 949d49a | met so far |
 | SLVT share | at most 28% | 0.52% | runs/trial-clock-tree.rst, whole flow 949d49a | met so far |
 | No control output unknown after reset | none | 0 of 9,720 samples | `make check-fourstate`, 3c0353f | met (RTL) |
-| Static IR drop | 3% per rail | not run | | open |
-| Setup and hold, routed, both modes | 0 ps | not run | | open |
-| DRC, LVS | clean | not run | | open |
+| Static IR drop (assumed bumps) | 3% per rail | VDD 3.03%, VSS 2.43% (before scan) | runs/first-route.rst | open |
+| Setup and hold, routed | 0 ps | -81.0 ps SS, -16.0 ps FF (before scan, stock tree) | runs/first-route.rst | open |
+| DRC, LVS | clean | pass, pass (before scan) | runs/first-route.rst | met on that layout |
+| Router rules | no marker | 1 M4 spacing marker between the abutting compressor banks | runs/first-route.rst | open |
 
 ## Layout of the repository
 
