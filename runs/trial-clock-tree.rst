@@ -114,7 +114,9 @@ project's scripts.
 After repair, setup slack at SS is +0.9 ps and hold is met with its 10 ps
 margin at FF, both on placement estimates. Skew reads 142 ps at SS here
 against 101 ps on the database without scan, because the scan flops move the
-ungated groups. Both clock targets are still missed.
+ungated groups. Both clock targets are still missed. Global routing of the
+same run ended with no overflow (24.1% of the resources used); the run went
+no further in this record.
 
 Diagnosis and next step
 =======================
