@@ -193,8 +193,9 @@ dict for {bank inst} $input_banks {
 # Compressor banks
 # ----------------------------------------------------------------------------
 
-# Centre-east, pins west, one bank above the other about the horizontal
-# centre line. Where weight bank 8 stands less than a channel to the west,
+# Centre-east, pins west, side by side with a channel between them, so that
+# no pin sits on a shared edge (abutted banks left an M4 spacing marker at
+# their joint). Where weight bank 8 stands less than a channel to the west,
 # the pair moves up to a channel above it, and on to the north edge when the
 # room left there is shorter than a channel.
 set master            [[dict get $compressor_banks 0] getMaster]
@@ -202,15 +203,16 @@ set compressor_width  [um [$master getWidth]]
 set compressor_height [um [$master getHeight]]
 
 set x      [expr {$east_inner - $channel - $compressor_width}]
-set bottom [expr {$core_height / 2.0 - $compressor_height}]
-if {$x - ($centre + $clock_gap + $weight_width) < $channel} {
+set left   [expr {$x - $channel - $compressor_width}]
+set bottom [expr {$core_height / 2.0 - $compressor_height / 2.0}]
+if {$left - ($centre + $clock_gap + $weight_width) < $channel} {
   set bottom [expr {max($bottom, $weight_height + $channel)}]
 }
-if {$core_height - $bottom - 2 * $compressor_height < $channel} {
-  set bottom [expr {$core_height - 2 * $compressor_height}]
+if {$core_height - $bottom - $compressor_height < $channel} {
+  set bottom [expr {$core_height - $compressor_height}]
 }
 dict for {bank inst} $compressor_banks {
-  place_bank $inst $x [expr {$bottom + $bank * $compressor_height}] R0
+  place_bank $inst [expr {$bank == 0 ? $left : $x}] $bottom R0
 }
 
 foreach inst [$block getInsts] {
