@@ -205,8 +205,9 @@ set compressor_height [um [$master getHeight]]
 set x      [expr {$east_inner - $channel - $compressor_width}]
 set left   [expr {$x - $channel - $compressor_width}]
 set bottom [expr {$core_height / 2.0 - $compressor_height / 2.0}]
+# A little more than a channel, because place_bank snaps down to the M4 grid
 if {$left - ($centre + $clock_gap + $weight_width) < $channel} {
-  set bottom [expr {max($bottom, $weight_height + $channel)}]
+  set bottom [expr {max($bottom, $weight_height + $channel + 0.1)}]
 }
 if {$core_height - $bottom - $compressor_height < $channel} {
   set bottom [expr {$core_height - $compressor_height}]
