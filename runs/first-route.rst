@@ -87,8 +87,9 @@ Diagnosis
   port registers 50 ps from the mean (47 ps allowed) both belong to the old
   tree, which the designed tree replaces.
 - Routing: the two compressor banks abut, and one M4 spacing marker sits on
-  their shared edge. The floorplan must keep 14 um between them, as between
-  every other pair of macros.
+  their shared edge. Since commit c0ada4e they stand side by side 14 um
+  apart, a channel above weight bank 8; the floorplan check and CI pass on
+  that placement, which has not been routed yet.
 - IR: VDD drops 3.03% at the input banks, just over the 3% limit, with the
   assumed bumps of signoff/bfc_slice.power.toml and 165 mW. VSS drops 2.43%.
 - Structure: the scan ports are unread here because this run predates scan.

@@ -51,7 +51,7 @@ models are estimates.
 | Static IR drop (assumed bumps) | 3% per rail | VDD 3.03%, VSS 2.43% (before scan) | runs/first-route.rst | open |
 | Setup and hold, routed | 0 ps | -81.0 ps SS, -16.0 ps FF (before scan, stock tree) | runs/first-route.rst | open |
 | DRC, LVS | clean | pass, pass (before scan) | runs/first-route.rst | met on that layout |
-| Router rules | no marker | 1 M4 spacing marker between the abutting compressor banks | runs/first-route.rst | open |
+| Router rules | no marker | 1 M4 spacing marker between the abutting compressor banks (banks now 14 um apart, not routed) | runs/first-route.rst | open |
 
 ## Layout of the repository
 
