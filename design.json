@@ -2,6 +2,7 @@
   "top": "bfc_slice",
   "files": [
     "rtl/bfc_sync.sv",
+    "rtl/bfc_copy_reg.sv",
     "rtl/bfc_reset_sync.sv",
     "rtl/bfc_clock_gate.sv",
     "rtl/bfc_sram_256x256.sv",

@@ -94,7 +94,8 @@ Module                Function                                             Domai
 ``bfc_ring``          Ring node and registers                              ``ring_clk``
 ``bfc_cdc``           Handshakes between the domains                       both
 Wrappers              ``bfc_sram_*``, ``bfc_clock_gate`` (ICGx1),          either
-                      ``bfc_sync``, ``bfc_reset_sync``
+                      ``bfc_sync``, ``bfc_reset_sync``,
+                      ``bfc_copy_reg`` (a register copy kept apart)
 ====================  ===================================================  ============
 
 3.2 Schedule
@@ -284,10 +285,10 @@ coordinates.
 =========================  ==============================================  ===========
 Macros                     Place                                           Orientation
 =========================  ==============================================  ===========
-Weight banks 0, 1          West outer column at x 0, lower and upper       R180, MY
-Weight banks 2, 3          West inner column at x 47.25                    R180, MY
-Weight banks 4, 5          East inner column at x 237.4                    MX, R0
-Weight banks 6, 7          East outer column, flush east at x 284.65       MX, R0
+Weight banks 0, 1          West outer column at x 0, lower and upper       R180, R180
+Weight banks 2, 3          West inner column at x 47.25                    R180, R180
+Weight banks 4, 5          East inner column at x 237.4                    MX, MX
+Weight banks 6, 7          East outer column, flush east at x 284.65       MX, MX
 Weight bank 8              South, just east of the centre line, flush      MX
 Input banks 0 to 7         Centre-west, two columns of four, pins east     MY
 Compressor banks 0, 1      Centre-east, a channel above bank 8 or flush    R0
@@ -295,12 +296,15 @@ Compressor banks 0, 1      Centre-east, a channel above bank 8 or flush    R0
 =========================  ==============================================  ===========
 
 The lanes and the adder tree sit in the centre above weight bank 8. The
-column banks' clock pins are at the north and south corners, up to about
-323 um from the ``clk`` pin. If the trial clock tree misses its insertion
-budget, the upper banks are turned over (R180 west, MX east), which brings
-their clock pins to the gap and moves their read data about 47 um further
-out. If the weight select misses its budget at placement, the fallback is five
-banks along the north edge and four along the south, with the lanes between.
+upper column banks are turned over (R180 west, MX east), the plan's fallback
+for a missed clock insertion budget: the trial clock trees (runs/trial-clock-
+tree.rst) reached those banks' clock pins at the north corners, up to about
+311 um of clock path from the ``clk`` pin, too late for the budget. Turned
+over, their clock pins sit at the gap between the rows, about 227 um from the
+pin, and their read data lies about 47 um further out, within the weight
+select's placed margin of at least +368 ps (runs/placement.rst). If the
+weight select misses its budget at placement, the fallback is five banks
+along the north edge and four along the south, with the lanes between.
 
 5.3 Channels and keep-outs
 --------------------------

@@ -2,7 +2,9 @@
 // bfc_seq.sv  Product-cycle sequencer, swap point and counters
 // ============================================================================
 
-module bfc_seq (
+module bfc_seq #(
+  parameter int LANES = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -39,7 +41,8 @@ module bfc_seq (
   output logic         op_smp_load,
   output logic         op_valid,
   output logic         op_sub,
-  output logic         op_odd,
+  output logic [LANES-1:0] op_sub_lane,
+  output logic [LANES-1:0] op_odd_lane,
   output logic         op_first,
   output logic         op_last,
   output logic [3:0]   op_beam,
@@ -302,7 +305,20 @@ module bfc_seq (
   assign op_smp_load  = smp_load_stage[2];
   assign op_valid     = valid_stage[3];
   assign op_sub       = ctl_stage3.sub;
-  assign op_odd       = ctl_stage3.odd;
+
+  // Each lane takes its own copy of the operand selects: one register per
+  // lane drives that lane's 16 weight and 24 sample selects, in place of one
+  // register driving all 320 (the first routed run missed setup by 81 ps on
+  // that fan-out). bfc_copy_reg keeps synthesis from merging the copies.
+  for (genvar l = 0; l < LANES; l++) begin : g_select
+    bfc_copy_reg #(
+      .WIDTH (2)
+    ) u_copy (
+      .clk (pipe_clock),
+      .d   ({ctl_stage2.sub, ctl_stage2.odd}),
+      .q   ({op_sub_lane[l], op_odd_lane[l]})
+    );
+  end
   assign op_first     = ctl_stage3.first;
   assign op_last      = ctl_stage3.last;
   assign op_beam      = ctl_stage3.beam;

@@ -88,7 +88,8 @@ module bfc_slice #(
   logic               op_smp_load;
   logic               op_valid;
   logic               op_sub;
-  logic               op_odd;
+  logic [LANES-1:0]   op_sub_lane;
+  logic [LANES-1:0]   op_odd_lane;
   logic               op_first;
   logic               op_last;
   logic [3:0]         op_beam;
@@ -150,7 +151,9 @@ module bfc_slice #(
     .op_wgt_word    (op_wgt_word)
   );
 
-  bfc_seq u_seq (
+  bfc_seq #(
+    .LANES (LANES)
+  ) u_seq (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
@@ -179,7 +182,8 @@ module bfc_slice #(
     .op_smp_load    (op_smp_load),
     .op_valid       (op_valid),
     .op_sub         (op_sub),
-    .op_odd         (op_odd),
+    .op_sub_lane    (op_sub_lane),
+    .op_odd_lane    (op_odd_lane),
     .op_first       (op_first),
     .op_last        (op_last),
     .op_beam        (op_beam),
@@ -213,8 +217,8 @@ module bfc_slice #(
       .wgt_pair    ({op_wgt_word[16*(8+l) +: 16], op_wgt_word[16*l +: 16]}),
       .op_smp_load (op_smp_load),
       .smp_pair    (op_smp_word[48*l +: 48]),
-      .op_odd      (op_odd),
-      .op_sub      (op_sub),
+      .op_odd      (op_odd_lane[l]),
+      .op_sub      (op_sub_lane[l]),
       .lane_re     (lane_re[21*l +: 21]),
       .lane_im     (lane_im[21*l +: 21])
     );
