@@ -131,7 +131,11 @@ proc place_bank {inst x y orientation} {
 # ----------------------------------------------------------------------------
 
 # Four columns of two banks at the west and east edges, and bank 8 at the
-# south centre. Every read-data edge faces the die's vertical centre.
+# south centre. Every read-data edge faces the die's vertical centre. The
+# upper banks are turned over (R180 west, MX east) so that their clock pins
+# sit at the gap between the rows rather than at the north corners: the
+# trial clock trees missed their insertion budget on those pins (up to
+# 311 um of clock path from the clk pin; about 227 um turned over).
 set master        [[dict get $weight_banks 0] getMaster]
 set weight_width  [um [$master getWidth]]
 set weight_height [um [$master getHeight]]
@@ -156,13 +160,13 @@ set centre     [expr {$core_width / 2.0}]
 
 set weight_plan [list \
   0 $west_outer $lower R180 \
-  1 $west_outer $upper MY   \
+  1 $west_outer $upper R180 \
   2 $west_inner $lower R180 \
-  3 $west_inner $upper MY   \
+  3 $west_inner $upper R180 \
   4 $east_inner $lower MX   \
-  5 $east_inner $upper R0   \
+  5 $east_inner $upper MX   \
   6 $east_outer $lower MX   \
-  7 $east_outer $upper R0   \
+  7 $east_outer $upper MX   \
   8 [expr {$centre + $clock_gap}] $lower MX]
 
 foreach {bank x y orientation} $weight_plan {

@@ -121,7 +121,7 @@ report floorplan_utilization [expr {$starting <= 56.0 && $starting >= 55.5}] \
 # ----------------------------------------------------------------------------
 
 set plan {
-  fakeram7_256x256   {0 R180 1 MY 2 R180 3 MY 4 MX 5 R0 6 MX 7 R0 8 MX}
+  fakeram7_256x256   {0 R180 1 R180 2 R180 3 R180 4 MX 5 MX 6 MX 7 MX 8 MX}
   fakeregfile_128x64 {0 MY 1 MY 2 MY 3 MY 4 MY 5 MY 6 MY 7 MY}
   fakeram7_256x32    {0 R0 1 R0}
 }

@@ -20,12 +20,12 @@ proc weight_bank {index} {
   error "no weight bank $index"
 }
 
-# Upper west bank turned over
+# Upper west bank mirrored, with its clock pin at the north corner
 set bank [weight_bank 1]
 set x    [[$bank getBBox] xMin]
 set y    [[$bank getBBox] yMin]
 $bank setPlacementStatus PLACED
-$bank setOrient R180
+$bank setOrient MY
 $bank setLocation $x $y
 
 # Inner west bank 8 um from the outer one
