@@ -31,8 +31,12 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 # Chip grid straps
 # ----------------------------------------------------------------------------
 
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 2.500
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 2.500
+# The first routed slice dropped 3.03% on VDD (limit 3%) at input bank 2
+# with 1.6 um straps every 10 um, and M9 has 0.4 ohm a square, so the
+# straps are at the layers' widest (2 um), each rail a strap every 6 um in
+# place of 10, which covers two thirds of each layer.
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 6.0 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.000 -pitch 6.0 -offset 2.000
 
 # ----------------------------------------------------------------------------
 # Block grid vias
