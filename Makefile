@@ -77,7 +77,7 @@ cts: place
 	$(call run_stage,cts,flow/clock.tcl flow/macro_clock.tcl flow/cts.tcl $(FUNC_SDC),place,do-cts,$(DONT_USE),4_cts.odb,4_,Final report)
 
 route: cts
-	$(call run_stage,route,,cts,do-route,$(DONT_USE),5_route.odb,5_,Final report)
+	$(call run_stage,route,flow/global_route.tcl,cts,do-route,$(DONT_USE),5_route.odb,5_,Final report)
 
 final: route
 	$(call run_stage,final,,route,do-finish do-gds,$(DONT_USE),6_final.gds,6_,)

@@ -355,10 +355,18 @@ An offset built from buffers shrinks to about 0.6 of itself at FF, while the
 counted latency stays the same, so an offset of 1.25 times the latency would
 balance SS against FF. For the weight banks that is 75 ps, which would put the
 flops near 360 ps behind the far banks' 285 ps, above the cap. Their offset is
-held near 60 ps instead, and FF carries more of the skew. The near macros are fed from trunk taps at the depth of the
-far ones rather than through delay buffers, so that their arrival follows the
-far ones across corners. ``ring_clk`` has a small tree of its own from its
-south pin and meets the same limits.
+held near 60 ps instead, and FF carries more of the skew.
+
+The macro pins hang on a trunk of their own (``flow/macro_clock.tcl``). The
+upper column banks are turned over, so their clock pins face the gap between
+the bank rows, where a north trunk runs west and east; the lower banks' pins
+face the south edge and hang on a south trunk that turns back from the first
+repeater of the register trunk. Every bank has its last repeater beside its
+pin, and bank 8, a few um from the ``clk`` pin, gets its depth from a short
+chain of repeaters. The flops' side of the tree has its own clock gate level
+(``flow/clock.tcl``), and the tree builder builds only the branches below
+it. ``ring_clk`` has a small tree of its own from its south pin and meets the
+same limits.
 
 6.2 Arrival budget
 ------------------

@@ -18,7 +18,7 @@ export SYNTH_HDL_FRONTEND  = slang
 export SDC_FILE            = constraints/bfc_slice.func.sdc
 export FUNC_SDC            = constraints/bfc_slice.func.sdc
 
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -104,6 +104,12 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export PRE_CTS_TCL            = flow/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -2,14 +2,13 @@
 # macro_clock.tcl  Buffered trunk to the macro clock pins
 # ============================================================================
 
-# The macro pins get a trunk of their own from the clock root. Column banks
-# sit at the die corners, so their pins are reached by an H with its
-# vertical legs in the channels between the bank columns, which gives the
-# near and far pins of a column the same depth. The other macros hang on
-# branches of about the same depth, so that every macro pin leads the
-# registers by about its internal latency at both corners.
-# The far pins are about 310 um from the clock pin, beyond what LVT
-# repeaters reach inside the budget, so the trunk's few repeaters are SLVT.
+# The macro pins get a trunk of their own from the clock root. The upper
+# column banks' pins stand at the gap between the bank rows and hang on a
+# north trunk through that gap; the lower banks' pins stand at the south
+# edge and hang on a south trunk from the root buffer. The other macros
+# hang on branches of about the same depth, so that every macro pin leads
+# the registers by about its internal latency at both corners. The far pins
+# are over 200 um from the clock pin, so the trunk's repeaters are SLVT.
 set ::macro_repeater BUFx24_ASAP7_75t_SL
 
 proc macro_buffer {name from x y} {
@@ -49,51 +48,84 @@ proc macro_pin {prefix pins net} {
     }
 }
 
+# Die position in um of a macro's clock pin
+proc macro_pin_xy {prefix pin} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        if {![string equal -length [string length $prefix] $prefix [string map {\\ {}} [$inst getName]]]} continue
+        set box [[$inst findITerm $pin] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    error "macro_clock.tcl: no macro $prefix"
+}
+
+# A leg from a trunk node through the given points to a last repeater just
+# off the bank's first clock pin, moved by dx and dy into the row area, that
+# drives all the named pins.
+proc macro_leg {name from points prefix dx dy {pins clk}} {
+    lassign [macro_pin_xy $prefix [lindex $pins 0]] x y
+    set net [macro_chain $name $from [concat $points [list [expr {$x + $dx}] [expr {$y + $dy}]]]]
+    macro_pin $prefix $pins $net
+}
+
 # ----------------------------------------------------------------------------
-# Trunk
+# Trunks
 # ----------------------------------------------------------------------------
+
+# The upper column banks are turned over, so their clock pins stand at the
+# gap between the bank rows, where the north trunk runs west and east at
+# y 98. The lower banks' pins stand at the south edge and hang on a south
+# trunk that turns back from the first repeater of the register trunk: fed
+# straight from the root buffer, a trial tree clocked them about 100 ps
+# before the upper banks. Each bank has a last repeater of its own beside
+# its pin.
 
 set centre [macro_chain centre $::clock_trunk_net {146 98}]
 set west   [macro_chain west   $centre {106 98}]
 set east   [macro_chain east   $centre {205 98}]
 
+set south_west [macro_chain s_west $::clock_trunk_net {140 25 120 4 90 4}]
+set south_east [macro_chain s_east $::clock_trunk_net {168 25 196 4 210 4}]
+
 # ----------------------------------------------------------------------------
 # Column banks
 # ----------------------------------------------------------------------------
 
-# The outer banks hang on legs in the channels beside them, and the inner
-# banks on legs just outside their pin edges, so no bank pin is driven back
-# across a macro.
 set west_column [macro_chain west_column $west {41 98}]
 set east_column [macro_chain east_column $east {267 98}]
-macro_pin {u_wstore.g_bank[1]} clk [macro_chain north_west $west_column {41 145 41 188}]
-macro_pin {u_wstore.g_bank[0]} clk [macro_chain south_west $west_column {41 51 41 5}]
-macro_pin {u_wstore.g_bank[7]} clk [macro_chain north_east $east_column {267 145 267 188}]
-macro_pin {u_wstore.g_bank[6]} clk [macro_chain south_east $east_column {267 51 267 5}]
-macro_pin {u_wstore.g_bank[3]} clk [macro_chain north_west_inner $west {85 145 85 188}]
-macro_pin {u_wstore.g_bank[2]} clk [macro_chain south_west_inner $west {85 51 85 5}]
-macro_pin {u_wstore.g_bank[5]} clk [macro_chain north_east_inner $east {220 145 220 188}]
-macro_pin {u_wstore.g_bank[4]} clk [macro_chain south_east_inner $east {220 51 220 5}]
+macro_leg north_west       $west_column {}      {u_wstore.g_bank[1]}  6.0 -3.0
+macro_leg north_west_inner $west        {85 98} {u_wstore.g_bank[3]}  3.5 -3.0
+macro_leg north_east       $east_column {}      {u_wstore.g_bank[7]} -4.0 -3.0
+macro_leg north_east_inner $east        {223 98} {u_wstore.g_bank[5]} -3.5 -3.0
+macro_leg south_west       $south_west  {}      {u_wstore.g_bank[0]}  6.0  3.0
+macro_leg south_west_inner $south_west  {}      {u_wstore.g_bank[2]}  3.5  3.0
+macro_leg south_east       $south_east  {}      {u_wstore.g_bank[6]} -4.0  3.0
+macro_leg south_east_inner $south_east  {}      {u_wstore.g_bank[4]} -3.5  3.0
 
 # ----------------------------------------------------------------------------
 # Bank 8, input and compressor banks
 # ----------------------------------------------------------------------------
 
-# Bank 8 sits beside the clock pin and is fed from the east leg, at the
-# depth of the column banks.
-set south [macro_chain south $east {195 55 160 8}]
-macro_pin {u_wstore.g_bank[8]} clk $south
+# Bank 8's pin is a few um from the clk pin, so its leg repeaters stand in
+# the strip west of the bank and give it the column banks' depth (with one
+# fewer, a trial tree clocked it 30 ps before the next bank).
+macro_leg south $::clock_trunk_net {155 40 155 30 155 20 155 10} {u_wstore.g_bank[8]} -3.0 3.0
 
+# The input banks' pins face east into the channels beside them, and the
+# compressor banks' pins face west.
 set input_low  [macro_chain input_low  $west {111 78}]
-set input_high [macro_chain input_high $west {111 145}]
-foreach {bank node x y} [list 0 $input_low 106 61 1 $input_low 106 94 4 $input_low 128 61 5 $input_low 128 94 \
-                              2 $input_high 106 128 3 $input_high 106 162 6 $input_high 128 128 7 $input_high 128 162] {
-    macro_pin "u_ibuf.g_bank\[$bank\]" {rclk wclk} [macro_chain input_$bank $node [list $x $y]]
+set input_high [macro_chain input_high $west {111 128}]
+foreach {bank node} [list 0 $input_low 1 $input_low 4 $input_low 5 $input_low \
+                          2 $input_high 3 $input_high 6 $input_high 7 $input_high] {
+    macro_leg input_$bank $node {} "u_ibuf.g_bank\[$bank\]" 2.0 0.0 {rclk wclk}
 }
 
-set compressor [macro_chain compressor $east {201 125}]
-macro_pin {u_comp.g_bank[0]} clk [macro_chain compressor_0 $compressor {201 149}]
-macro_pin {u_comp.g_bank[1]} clk [macro_chain compressor_1 $compressor {201 188}]
+set compressor [macro_chain compressor $east {195 110}]
+macro_leg compressor_0 $compressor {} {u_comp.g_bank[0]} -2.0 0.0
+macro_leg compressor_1 $compressor {} {u_comp.g_bank[1]} -2.0 0.0
 
 # Every macro clock pin must be on the trunk now
 foreach entry $::macro_clock_pins {
