@@ -310,11 +310,25 @@ module bfc_seq #(
   // lane drives that lane's 16 weight and 24 sample selects, in place of one
   // register driving all 320 (the first routed run missed setup by 81 ps on
   // that fan-out). bfc_copy_reg keeps synthesis from merging the copies.
+  // Each copy has a clock gate of its own with the pipeline's enable, so
+  // that it is clocked beside its lane: on the pipeline's one gate, whose
+  // tree spans the sequencer and all eight lanes, the copies were clocked
+  // 130 ps after the lane registers that they feed, and the path missed
+  // setup by 199 ps at global route.
   for (genvar l = 0; l < LANES; l++) begin : g_select
+    logic select_clock;
+
+    bfc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (busy | ~rst_n),
+      .scan_en (scan_en),
+      .gclk    (select_clock)
+    );
+
     bfc_copy_reg #(
       .WIDTH (2)
     ) u_copy (
-      .clk (pipe_clock),
+      .clk (select_clock),
       .d   ({ctl_stage2.sub, ctl_stage2.odd}),
       .q   ({op_sub_lane[l], op_odd_lane[l]})
     );
