@@ -252,22 +252,25 @@ is 1.6 times as wide as it is tall, and the core is inset by the same margin
 and the core is ``W_die - 2m`` by ``H_die - 2m``, rounded to whole rows
 (0.27 um) and sites (0.054 um). The inset ``m`` is 1.08 um, four rows. The
 floorplan script computes the outline from the synthesized netlist at every
-run until RTL freeze. The outline is then fixed and held by a goal on the die
-area.
+run.
 
-The following table gives the outline from the first synthesized netlist
-(run ``placement`` in runs/), next to the plan's estimate.
+The outline is frozen with the RTL. The following table gives it next to the
+plan's estimate and the first synthesized netlist (run ``placement`` in
+runs/). The frozen netlist is that of the RTL of commit a38f684
+(runs/full-pass.rst); its outline equals the first netlist's, and the
+project's floorplan check (``floorplan_frozen``) fails any other die.
 
-=====================  ===================  ===================
-Item                   Plan (estimate)      First netlist
-=====================  ===================  ===================
-Cells                  7,000 um2            4,512.9 um2
-Cells plus macros      35,086 um2           32,599.3 um2
-Core area              62,654 um2           58,219.7 um2
-Core                   317.9 x 197.1 um     305.856 x 190.350 um
-Die                    322.2 x 201.4 um     308.016 x 192.510 um
-Die area               64,900 um2           59,296.2 um2
-=====================  ===================  ===================
+=====================  ===================  ===================  ===================
+Item                   Plan (estimate)      First netlist        Frozen
+=====================  ===================  ===================  ===================
+Cells                  7,000 um2            4,512.9 um2          4,447.2 um2
+Cells plus macros      35,086 um2           32,599.3 um2         32,533.6 um2
+Core area              62,654 um2           58,219.7 um2         58,219.7 um2
+Starting utilization   56%                  55.99%               55.88%
+Core                   317.9 x 197.1 um     305.856 x 190.350    305.856 x 190.350
+Die                    322.2 x 201.4 um     308.016 x 192.510    308.016 x 192.510
+Die area               64,900 um2           59,296.2 um2         59,296.2 um2
+=====================  ===================  ===================  ===================
 
 The core's own ratio is slightly above 1.6, because the same margin is taken
 from both sides. Scan flops are swapped in after the outline is computed, so

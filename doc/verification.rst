@@ -54,20 +54,24 @@ tied low at the slice.
 2. Coverage
 ===========
 
-The following table gives the coverage of all runs together. No line or
-branch is excluded.
+The following table gives the coverage of all runs together, from
+``signoff run --only coverage`` on the frozen RTL of commit a38f684. No line
+or branch is excluded.
 
 ========  ==========  =========  ======
 Measure   Covered     Bar        Result
 ========  ==========  =========  ======
-Lines     628 of 628  90 %       100 %
+Lines     630 of 630  90 %       100 %
 Branches  252 of 252  90 %       100 %
 ========  ==========  =========  ======
 
 3. Mutants
 ==========
 
-The following table gives the result of the mutant draw over all runs.
+The following table gives the result of the mutant draw over all runs, from
+``signoff run --only mutants`` on the frozen RTL of commit a38f684 (the same
+30 and 20 mutants and the same survivors as on the RTL before the lane
+copies of the operand selects; one survivor's number moved from 97 to 96).
 
 =========  =====  ======  ===  ======
 Draw       Drawn  Caught  Bar  Result
@@ -116,7 +120,7 @@ takes a word only in the cycle after its read, in which the design and both
 mutants give the same word, and a bank is never written while it is drained.
 The changed reads reach no output.
 
-4.4 Lane 7 weight gate in reset (97)
+4.4 Lane 7 weight gate in reset (96)
 ------------------------------------
 
 ``~rst_n`` stuck at 0 in the enable of the weight gate of lane 7 no longer

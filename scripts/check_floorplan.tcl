@@ -89,6 +89,14 @@ report floorplan_outline [expr {abs($ratio - 1.6) < 0.0005 && $margin_spread < 0
   [format "die %.3f x %.3f um (%.1f um2), ratio %.4f, core margins %s um" \
     $die_width $die_height [expr {$die_width * $die_height}] $ratio $margins]
 
+# The outline was frozen at RTL freeze (specification, section 5.1): the
+# die the flow derives from the frozen netlist, 56% starting utilization
+# and a die ratio of 1.6. Any other die fails.
+set frozen_width  308.016
+set frozen_height 192.510
+report floorplan_frozen [expr {abs($die_width - $frozen_width) < 0.0005 && abs($die_height - $frozen_height) < 0.0005}] \
+  [format "die %.3f x %.3f um, frozen %.3f x %.3f um" $die_width $die_height $frozen_width $frozen_height]
+
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
