@@ -136,9 +136,12 @@ scan-selftest: global_place
 	    echo "scan-selftest: the shift failed the broken chain, as it must"; \
 	fi
 
+# The clock check reads the parasitics that the sign-off run extracted.
+SIGNOFF_SPEF = build/signoff/bfc_slice/parasitics
+
 signoff: final
 	signoff run $(CONFIG)
-	$(MAKE) checks checks-selftest
+	$(MAKE) checks checks-selftest CLOCK_SPEF_SS=$(SIGNOFF_SPEF)/SS.spef CLOCK_SPEF_FF=$(SIGNOFF_SPEF)/FF.spef
 	$(MAKE) scan-shift SCAN_ODB=$(RESULTS)/6_final.odb
 	PLACED_ODB=$(RESULTS)/6_final.odb SYNTH_ODB=$(RESULTS)/1_synth.odb \
 	    MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl

@@ -18,9 +18,10 @@ now part of the specification or of *bfc_slice interface*.
 
 A finding is serious when its case changes what the slice does at its ports
 or misses a target, and lesser when it corrects the plan without such an
-effect. The status is that of the named runs: the bench runs of commit
-2d41497, the placement run and the trial clock trees in runs/. The following
-table lists the findings.
+effect. The status is that of the named runs: the bench runs of the frozen
+RTL (commit a38f684, runs/full-pass.rst), the placement run, the trial clock
+trees and the whole sign-off run of runs/full-pass.rst. The following table
+lists the findings.
 
 ===  ========================================  ========  ========================================  ===============  =======
 ID   Failing case                              Severity  Fix or reason for none                    Covered by       Status
@@ -120,6 +121,11 @@ trial clock tree is built on the first placement, before the outline is
 frozen, and the clock script reads its arrivals. The placement run reports
 the placed timing of the weight-select paths at SS for each bank. A status
 reads passes only where the named run passes and checks the case in the
-table. R10 and R11 miss: both trial trees exceed the insertion and skew
-targets. S5 changes nothing inside the slice, which always sees 18 PRBs, so
+table. R10 and R11 miss: every trial tree and the routed tree of
+runs/full-pass.rst exceed the insertion and skew targets. The upper banks
+are turned over as R11's fix planned; extracted, the upper banks' clock
+pins arrive at about 315 to 325 ps at SS, and the whole tree reads 473 ps
+of insertion and 215 ps of skew at SS, 341 and 164 ps at FF. The routed
+run also misses hold into the weight banks' write data by 29.2 ps at FF,
+the case R10 warns of. S5 changes nothing inside the slice, which always sees 18 PRBs, so
 it is stated in the interface specification and has no test of its own.
