@@ -427,8 +427,12 @@ The block grid has rails on M1 and M2 along the rows and straps on M5, M6
 and M7. The M5 straps also cross the macros, where they reach the macros' M4
 supply pins. M8 and M9 carry the chip grid, and signals use M1 to M7. The
 slice draws the chip's M8 and M9 straps over itself, so that the static IR
-analysis sees the whole path from bump to cell. The following table gives the
-assumptions of that analysis, none of which is measured.
+analysis sees the whole path from bump to cell. The M8 and M9 straps are
+2 um wide, one per rail every 6 um (``flow/pdn.tcl``); with 1.6 um straps
+every 10 um the first routed slice dropped 3.03% on VDD, and with the wider
+straps the routed slice of runs/full-pass.rst drops 2.53% on VDD and 1.94%
+on VSS. The following table gives the assumptions of that analysis, none of
+which is measured.
 
 ===============================  ==================================================
 Assumption                       Value
