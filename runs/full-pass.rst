@@ -195,8 +195,24 @@ Diagnosis and next steps
 - Setup (-37.5 ps, 26 endpoints): the select copies feed the operand mux and
   the multiplier within one cycle. Global-route repair left -20.7 ps and
   routing took the rest. Next: a scripted ECO stage on the routed database
-  with the sign-off parasitics (repair_timing, incremental global and
-  detailed route), as the flow has none yet.
+  (repair_timing, incremental global and detailed route), as the flow has
+  none yet.
+
+  A first ECO script was tried on this run's routed database and is not
+  part of the flow. It read the parasitics of OpenRCX (the platform's
+  rules; -37.5 ps setup and -34.0 ps hold, close to sign-off's figures) or
+  the sign-off run's SPEF files, removed the fillers, and ran repair_design
+  with 10% margins, repair_timing for setup (5 ps margin) and for hold (5 ps
+  margin), and detailed placement. Before rerouting, setup read +0.8 ps and
+  hold +5.0 ps on those parasitics. Rerouting failed twice: with the wires
+  of new and resized cells' nets destroyed, the detailed router stopped in
+  its first pass with DRT-1231 (no access point on the SE pin of a flop
+  that detailed placement had moved); with the nets of moved cells
+  destroyed too (2,459 nets), the router's first pass held 917,572
+  violations at 30% and was stopped. The next try should keep the
+  placement of unchanged cells fixed around detailed placement, so that
+  only new and resized cells move, and keep the global routes of the
+  untouched nets.
 - Hold into the weight banks (-29.2 ps, 102 endpoints at FF): routed, the
   north macro trunk is about 110 ps slower than the south trunk, though the
   estimates put them within 20 ps. The net from the centre repeater to the
