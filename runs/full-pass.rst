@@ -204,15 +204,19 @@ Diagnosis and next steps
   the sign-off run's SPEF files, removed the fillers, and ran repair_design
   with 10% margins, repair_timing for setup (5 ps margin) and for hold (5 ps
   margin), and detailed placement. Before rerouting, setup read +0.8 ps and
-  hold +5.0 ps on those parasitics. Rerouting failed twice: with the wires
+  hold +5.0 ps on those parasitics. Rerouting failed three times: with the wires
   of new and resized cells' nets destroyed, the detailed router stopped in
   its first pass with DRT-1231 (no access point on the SE pin of a flop
   that detailed placement had moved); with the nets of moved cells
   destroyed too (2,459 nets), the router's first pass held 917,572
-  violations at 30% and was stopped. The next try should keep the
-  placement of unchanged cells fixed around detailed placement, so that
-  only new and resized cells move, and keep the global routes of the
-  untouched nets.
+  violations at 30% and was stopped. A third try locked every unchanged
+  cell around detailed placement, so that only new and resized cells moved
+  (1,196 nets destroyed); the router's first pass again held 935,697
+  violations at 30% and was stopped. Its log shows track assignment over
+  about 410,000 wires, that is every net: in a session of its own the
+  router routes the whole design again from the guides, over the wires
+  already there. The next try should either destroy every wire and keep the
+  guides, or route only the changed nets with the others held.
 - Hold into the weight banks (-29.2 ps, 102 endpoints at FF): routed, the
   north macro trunk is about 110 ps slower than the south trunk, though the
   estimates put them within 20 ps. The net from the centre repeater to the

@@ -108,9 +108,9 @@ whole sign-off run, with its figure and cause. The open work, in order
 (runs/full-pass.rst gives the reasons):
 
 - a scripted ECO stage on the routed database for setup (-37.5 ps), hold
-  (-29.2 ps at FF into the weight banks) and slew; a first try repaired
+  (-29.2 ps at FF into the weight banks) and slew; three tries repaired
   both on extracted parasitics before rerouting but failed to reroute
-  (runs/full-pass.rst), and is not part of the flow;
+  (runs/full-pass.rst), and are not part of the flow;
 - the north macro clock trunk, which routed about 110 ps slower than the
   south one, and the port registers' place in the tree (port skew);
 - a buffer on each scan port after stitching;
