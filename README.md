@@ -91,7 +91,7 @@ the four-state simulation, the flow through global placement with its checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies), `signoff run --early` on the placed database, the floorplan check
 (with the frozen outline) and the scan shift simulation, each with its
-failing self-test. It took 19 minutes on a clean checkout of commit 19059bc
+failing self-test. It took 16 minutes (930 s) on a clean checkout of commit c637dc0
 (8 threads).
 
 `make final` builds the GDS (about 2 hours on 8 threads: 39 minutes of
