@@ -112,9 +112,11 @@ Liberty files are also committed under ``views/``, and sign-off holds them
 equal to the ones just built. Every figure of this section comes from the
 routed database of the flow of commit a38f684 (run ``full-pass``), and the
 final run will replace them. The committed views under ``views/`` were
-rebuilt from the closure run's database (runs/closure.rst), which still
-fails DRC and LVS, and ``make check-abstract`` passed on them at SS and FF
-(918 arcs, largest difference 0.00 ps).
+rebuilt from the second closure run's database (runs/closure2.rst), which
+passes routing, DRC and LVS but not timing or the clock limits, and
+``make check-abstract`` passed on them at SS and FF (918 arcs, largest
+difference 0.00 ps). The figures of this section have not yet been redone
+from that database.
 
 6.1 Contents
 ------------

@@ -10,7 +10,8 @@ Each run that decided something has a record in this folder. The following
 table lists them. Timing is at SS (setup) and FF (hold) with the flow's own
 estimates before routing; the GDS rows give the sign-off command's figures
 (full-pass) or the flow's final report (first-route). A dash means the stage
-did not produce the figure. A star marks the run of 3b7f9b7 whose trunk
+did not produce the figure. A plus marks the 4bc108e flow with the ECO
+stage of the commit that records it (runs/closure2.rst). A star marks the run of 3b7f9b7 whose trunk
 nets were given the double-spacing rule by hand before detailed routing.
 The detailed-route and ECO rows are the ECO stage's OpenRCX figures; the
 ECO row's DRC count is the router's, before the dropped patches.
@@ -37,4 +38,8 @@ closure G2 (route)     3b7f9b7   global rt.   +0.2       0         -75.8       0
 closure G2 (detailed)  3b7f9b7*  det. route   -88.4      -10,310   -67.9       \-        0       \-
 closure G2 (ECO)       3b7f9b7*  ECO          -43.3      -592.3    -1.2        \-        0       \-
 closure (sign-off)     3b7f9b7*  GDS          -43.3      -363.4    -16.6       0         27,578  5,573.0
+closure2 (route)       4bc108e   global rt.   +0.3       \-        -62.4       0         \-      \-
+closure2 (detailed)    4bc108e   det. route   -65.6      -3,014    -35.9       \-        0       \-
+closure2 (ECO)         4bc108e+  ECO          -28.5      -387.2    +3.7        \-        0       \-
+closure2 (sign-off)    4bc108e+  GDS          -28.5      -229.9    -18.3       0         0       5,612.6
 =====================  ========  ===========  =========  ========  ==========  ========  ======  ==========================

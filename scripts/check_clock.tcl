@@ -139,6 +139,12 @@ source $platform/setRC.tcl
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted ($::env(SPEF))"
+} elseif {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_routing"} {
+  # A database written after global routing holds its routes
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    fail "no global routes in $odb_file: $message"
+  }
+  set parasitics "estimated from global routes"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
