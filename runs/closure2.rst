@@ -103,7 +103,8 @@ Each trial runs flow/trials/trial_tree.sh: the tree on the flow's placed
 database without timing repair, global routing with the functional
 constraints loaded (the router then knows the 585 clock nets), and
 scripts/check_clock.tcl with parasitics from the global routes
-(CLOCK_PARASITICS=global_routing, added for this). Baseline B0 is the same
+(CLOCK_PARASITICS=global_routing, added for this; on the placed database,
+which has no global routes, it fails with EST-0005, as it must). Baseline B0 is the same
 procedure on the flow's own clock-tree database.
 
 =========================================  ===============  ===============
