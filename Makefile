@@ -59,7 +59,7 @@ FLOORPLAN_FILES = $(wildcard flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/
 # Flow stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan global_place place cts grt route eco final
+.PHONY: synth floorplan global_place place cts grt route eco eco2 eco_vt final
 
 synth:
 	$(call run_stage,synth,$(RTL) $(FUNC_SDC),,clean_synth do-yosys-canonicalize do-yosys do-1_synth,$(SYNTH_DONT_USE),1_synth.odb,1_,Timing repair)
@@ -83,10 +83,16 @@ route: grt
 	$(call run_stage,route,,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(DONT_USE),5_route.odb,5_,Final report)
 
 eco: route
-	$(call run_stage,eco,flow/eco.tcl $(FUNC_SDC),route,RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run,$(DONT_USE),5_route.odb,5_4,Final report)
+	$(call run_stage,eco,flow/eco.tcl flow/clock_split.tcl $(FUNC_SDC),route,ECO_ROUND=1 RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run,$(DONT_USE),5_4_eco.odb,5_4_eco.,)
 
-final: eco
-	$(call run_stage,final,,eco,do-finish do-gds,$(DONT_USE),6_final.gds,6_,)
+eco2: eco
+	$(call run_stage,eco2,flow/eco.tcl flow/clock_split.tcl $(FUNC_SDC),eco,ECO_ROUND=2 RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 run,$(DONT_USE),5_4_eco2.odb,5_4_eco2,)
+
+eco_vt: eco2
+	$(call run_stage,eco_vt,flow/eco_vt.tcl $(FUNC_SDC),eco2,RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt run,$(DONT_USE),5_5_vt.odb,5_5,)
+
+final: eco_vt
+	$(call run_stage,final,,eco_vt,do-finish do-gds,$(DONT_USE),6_final.gds,6_,)
 
 # ----------------------------------------------------------------------------
 # Checks and sign-off

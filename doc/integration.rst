@@ -112,11 +112,11 @@ Liberty files are also committed under ``views/``, and sign-off holds them
 equal to the ones just built. Every figure of this section comes from the
 routed database of the flow of commit a38f684 (run ``full-pass``), and the
 final run will replace them. The committed views under ``views/`` were
-rebuilt from the second closure run's database (runs/closure2.rst), which
-passes routing, DRC and LVS but not timing or the clock limits, and
-``make check-abstract`` passed on them at SS and FF (918 arcs, largest
-difference 0.00 ps). The figures of this section have not yet been redone
-from that database.
+rebuilt from the third closure run's database (runs/closure3.rst), which
+passes routing, DRC, LVS, setup and hold but not the signal slew limit or
+the clock insertion and skew limits, and ``make check-abstract`` passed on
+them at SS and FF (918 arcs, largest difference 0.00 ps). The figures of
+this section have not yet been redone from that database.
 
 6.1 Contents
 ------------
@@ -274,6 +274,9 @@ of 60 ps (``fakeram7_256x256``), 40 ps (``fakeregfile_128x64``) and 30 ps
 (``fakeram7_256x32``), which are estimates too, as are the insertion and
 skew that count them. That report counts from the ``clk`` port driven by the
 constraints' driving cell, as sign-off does, and the Liberty view from a
-sharp edge. On the routed database the insertion and skew of ``clk`` are
-473 ps and 215 ps at SS and 341 ps and 164 ps at FF, against the limits of
-350 ps and 80 ps, and those of ``ring_clk`` 82 ps and 5 ps at SS.
+sharp edge. On the routed database of run ``full-pass`` the insertion and skew of
+``clk`` were 473 ps and 215 ps at SS and 341 ps and 164 ps at FF, against
+the limits of 350 ps and 80 ps, and those of ``ring_clk`` 82 ps and 5 ps
+at SS. On the third closure run's database (runs/clock_tree_ss.rpt and
+runs/clock_tree_ff.rpt) they are 373 ps and 126 ps at SS and 280 ps and
+109 ps at FF for ``clk``, and 73 ps and 6 ps at SS for ``ring_clk``.

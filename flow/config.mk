@@ -116,3 +116,27 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 # ----------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL = flow/final.tcl
+
+# ----------------------------------------------------------------------------
+# Routed ECO
+# ----------------------------------------------------------------------------
+
+# Clock nets across an input bank column are split where their crossing
+# loads see more wire delay or slew than this, in ps (clock_split.tcl, run
+# by each round of eco.tcl). The first round takes only the tree builder's
+# nets over 40 ps of wire; the second also the clock gates' nets, and 25 ps
+# of wire or 60 ps of slew. A slew limit of 0 is no limit.
+export CLOCK_SPLIT_TCL     = flow/clock_split.tcl
+export CLOCK_SPLIT_DELAY_1 = 40
+export CLOCK_SPLIT_SLEW_1  = 0
+export CLOCK_SPLIT_GATES_1 = 0
+export CLOCK_SPLIT_DELAY_2 = 25
+export CLOCK_SPLIT_SLEW_2  = 60
+export CLOCK_SPLIT_GATES_2 = 1
+
+# Threshold-voltage swaps on the routed database (eco_vt.tcl), in ps: the
+# setup and hold margins, and the setup slack that a cell must keep to go
+# back from SLVT to LVT for hold.
+export VT_SETUP_MARGIN    = 10
+export VT_HOLD_MARGIN     = 20
+export VT_HOLD_SETUP_ROOM = 30

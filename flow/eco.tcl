@@ -4,12 +4,21 @@
 
 # The repair after global routing works on estimates, and the routed slice
 # then missed setup, hold and slew at sign-off. This stage repairs on
-# parasitics extracted from the routed wires and routes again. It reads the
-# filled route (5_3_fillcell.odb) and writes 5_route.odb, which the final
-# stage reads, so that it can run again on the same input.
+# parasitics extracted from the routed wires and routes again, in two
+# rounds. The first reads the filled route (5_3_fillcell.odb) and writes
+# 5_4_eco.odb, the second reads that and writes 5_4_eco2.odb, each with the
+# SPEF of its extractions; eco_vt.tcl reads the last. Each round can run
+# again on the same input.
+
+# The stage runs in rounds (ECO_ROUND, set by the Makefile): the first reads
+# the filled route, each later one the database of the round before.
+set round $::env(ECO_ROUND)
+set eco_in  [expr {$round == 1 ? "5_3_fillcell.odb" : ($round == 2 ? "5_4_eco.odb" : "5_4_eco[expr {$round - 1}].odb")}]
+set eco_out [expr {$round == 1 ? "5_4_eco" : "5_4_eco$round"}]
+puts "eco: round $round reads $eco_in and writes $eco_out.odb"
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $eco_in 5_route.sdc
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -24,7 +33,7 @@ set block [ord::get_db_block]
 # The platform has one set of extraction rules, which sign-off also applies
 # at every corner. read_spef without -corner annotates only the first one.
 proc extract {tag} {
-    set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
+    set spef $::env(RESULTS_DIR)/${::eco_out}_$tag.spef
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
     foreach corner $::env(CORNERS) {
@@ -53,9 +62,77 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock nets across the input bank columns
+# ----------------------------------------------------------------------------
+
+# Timed on the extraction just made; the new buffers are legalized below
+# with the repair's cells, and every net is routed again. Until then the
+# split nets carry their old parasitics and the new ones none.
+source $::env(CLOCK_SPLIT_TCL)
+
 repair_design -slew_margin 20 -cap_margin 10
+
+# Registers behind a split net are now clocked up to 150 ps earlier. Hold
+# repair had padded their inputs against the late clock: in a first try the
+# sample port's path into u_ibuf.antenna[2] carried 16 hold buffers and
+# missed setup by 183 ps once its register was clocked early. Hold buffers
+# on paths that now miss setup are taken out, and hold repair below puts
+# back what the new clock needs.
+# OpenSTA gives instances and library cells no is_sequential property here.
+proc is_register {ref} {
+    foreach pattern {DFF* SDF* DHL* DLL* ICG* ASYNC* fake*} {
+        if {[string match $pattern $ref]} { return 1 }
+    }
+    return 0
+}
+
+proc hold_buffers_on_setup_misses {} {
+    set names [dict create]
+    foreach pe [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 4 -slack_max 0] {
+        foreach pin [lrange [[$pe path] pins] 1 end] {
+            set pname [get_full_name $pin]
+            # A port ends the walk, and so does the launching register.
+            if {[string first / $pname] < 0} break
+            set inst [get_cells -of_objects $pin]
+            if {[is_register [get_property $inst ref_name]]} break
+            set iname [get_full_name $inst]
+            if {[string match hold* $iname]} { dict set names $iname 1 }
+        }
+    }
+    return [dict keys $names]
+}
+# remove_buffers stopped with GRT-0703 inside the incremental global route,
+# so each buffer is taken out in the database: its loads move to its input
+# net, and the buffer and its output net are deleted. A buffer that drives
+# a port is kept.
+proc remove_hold_buffer {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { return 0 }
+    set in  [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    if {$in eq "NULL" || $out eq "NULL" || [llength [$out getBTerms]] > 0} { return 0 }
+    foreach it [$out getITerms] {
+        if {[$it getInst] eq $inst} continue
+        $it disconnect
+        $it connect $in
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    return 1
+}
+set holds [hold_buffers_on_setup_misses]
+set removed 0
+foreach name $holds {
+    incr removed [remove_hold_buffer $name]
+}
+puts "eco: $removed of [llength $holds] hold buffers on paths that miss setup removed"
+figures unbuffered
+
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 figures repair
 
 # Only new and resized cells move. The others are locked around detailed
@@ -99,7 +176,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed new or resized cells, $destroyed nets routed again"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${eco_out}_drc.rpt -droute_end_iter 64 -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend route_args -or_seed $::env(OR_SEED)
 }
@@ -119,8 +196,7 @@ check_placement
 # extract_parasitics drops the router's patches (minimum area and the
 # like), so the database is written ahead of it. Written after it, the
 # first routed ECO left 20,972 M2 minimum-area violations at sign-off.
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/$eco_out.odb
 
 extract after
 figures after

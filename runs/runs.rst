@@ -11,7 +11,9 @@ table lists them. Timing is at SS (setup) and FF (hold) with the flow's own
 estimates before routing; the GDS rows give the sign-off command's figures
 (full-pass) or the flow's final report (first-route). A dash means the stage
 did not produce the figure. A plus marks the 4bc108e flow with the ECO
-stage of the commit that records it (runs/closure2.rst). A star marks the run of 3b7f9b7 whose trunk
+stage of the commit that records it (runs/closure2.rst). A hash marks the
+same route with the two ECO rounds, clock splits and Vt stage of the
+commit that records it (runs/closure3.rst). A star marks the run of 3b7f9b7 whose trunk
 nets were given the double-spacing rule by hand before detailed routing.
 The detailed-route and ECO rows are the ECO stage's OpenRCX figures; the
 ECO row's DRC count is the router's, before the dropped patches.
@@ -42,4 +44,8 @@ closure2 (route)       4bc108e   global rt.   +0.3       \-        -62.4       0
 closure2 (detailed)    4bc108e   det. route   -65.6      -3,014    -35.9       \-        0       \-
 closure2 (ECO)         4bc108e+  ECO          -28.5      -387.2    +3.7        \-        0       \-
 closure2 (sign-off)    4bc108e+  GDS          -28.5      -229.9    -18.3       0         0       5,612.6
+closure3 (ECO 1)       4bc108e#  ECO          -22.2      -706.2    -63.2       \-        0       \-
+closure3 (ECO 2)       4bc108e#  ECO          -23.6      -31.0     +0.2        \-        0       \-
+closure3 (Vt swaps)    4bc108e#  Vt stage     +12.1      0         +4.6        \-        \-      \-
+closure3 (sign-off)    4bc108e#  GDS          +12.1      0         +5.1        0         0       5,607.1
 =====================  ========  ===========  =========  ========  ==========  ========  ======  ==========================

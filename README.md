@@ -10,10 +10,10 @@ covers 18 PRBs per symbol with 8 lanes, and holds 19 SRAM macros: nine
 banks. A byte-wide register ring on its own 250 MHz clock carries the
 configuration and counters.
 
-![Routed slice](runs/closure2.png)
+![Routed slice](runs/closure3.png)
 
-The routed slice of the second closure run (runs/closure2.rst, picture
-runs/closure2.png): weight banks in four columns at the west and east edges,
+The routed slice of the third closure run (runs/closure3.rst, picture
+runs/closure3.png): weight banks in four columns at the west and east edges,
 their upper banks turned over, and one at the south centre; sample banks
 centre-west, compressor banks centre-east, logic in the centre. Clock
 buffers, clock gates and clock wires are drawn over the placed cells.
@@ -23,54 +23,56 @@ buffers, clock gates and clock wires are drawn over the placed cells.
 The slice is **not signed off**. The RTL is frozen (commit a38f684) and the
 outline is frozen at 308.016 x 192.510 um. The flow clones every clock gate
 beside its registers and builds one SLVT tree, routes the trunk nets on a
-double-spacing rule, buffers the scan ports, repairs the routed database in
-an ECO stage (`flow/eco.tcl`) and writes the integration views
-(`make views`).
+double-spacing rule and buffers the scan ports. On the routed database it
+runs two ECO rounds (`flow/eco.tcl`): each splits the clock nets that cross
+an input bank column (`flow/clock_split.tcl`), takes out hold buffers that
+a late clock had needed, repairs on extracted parasitics and routes again.
+A last stage swaps cells between LVT and SLVT with no wire changed
+(`flow/eco_vt.tcl`). `make views` writes the integration views.
 
-The figures below come from the second closure run ("closure2",
-runs/closure2.rst): the flow of commit 4bc108e with the ECO stage of
-`flow/eco.tcl` as it stands since commit dccee9f (database written before
-the last extraction), run from its global-route database through the ECO
-and final stages to GDS, then `make views`, one whole
-`signoff run signoff/bfc_slice.toml --record` (runs/signoff.csv) and every
-project script. That flow is the committed flow: the files that made it are
-those of this commit. It was not a clean-checkout `make signoff`.
+The figures below come from the third closure run ("closure3",
+runs/closure3.rst): the route of the second closure run (flow of commit
+4bc108e up to detailed routing, unchanged since) taken through the two ECO
+rounds, the Vt stage and the final stage of this commit's flow, then
+`make views`, one whole `signoff run signoff/bfc_slice.toml --record`
+(runs/signoff.csv) and every project script. It was not a clean-checkout
+`make signoff`, and the first ECO round ran with the scripts before their
+round parameters were added (same limits).
 
-SIGNOFF FAIL: 23 groups pass. Routing, DRC and LVS are clean in this run;
-they show as failed in that sign-off run only because their pending rows,
-written for the first closure run, had nothing left to hold, and those rows
-are now removed. Slack, clocks and electrical stay open, each item in
-`signoff/pending` with its figure and cause. All of them come from one cause
-in the clock tree: branches of the tree builder that cross the input and
-weight bank columns are routed round them, and read up to 464 ps of slew.
-A fourth tree design (region roots) was tried at global routing and took
-85 ps of insertion and 63 ps of skew off the flow's tree at SS, but still
-misses; it is not in the flow (runs/closure2.rst).
+SIGNOFF FAIL: 26 groups pass. Slack and clocks failed in that run only on
+pending rows of the second closure run that had nothing left to hold; with
+those rows removed, a run of the slack, clocks and electrical groups read
+slack PASS, clocks PASS and electrical OPEN. Electrical is the one open
+sign-off group: 14 signal pins over the 0.32 ns slew limit, in
+`signoff/pending`. The project's own clock check fails: 373 / 126 ps of
+insertion and skew at SS and 280 / 109 ps at FF against 350 / 80 ps. The
+gated tree's upper level, built by the tree builder, is what still limits
+it (runs/closure3.rst).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Whole sign-off, both modes, SS/TT/FF | SIGNOFF PASS | FAIL: 23 groups pass; slack, clocks, electrical open (rows in `signoff/pending`) | closure2 sign-off | open |
-| Cycles per symbol (bench) | at most 27,648 | 27,648 | closure2 sign-off | met |
-| Bench runs | all pass | 16 of 16 bench items; gate-level 24 of 24 | closure2 sign-off | met |
-| Mutants | 85% of 30, 70% of 20 | group passes (7 survivors listed) | closure2 sign-off | met |
-| Line and branch coverage | 90% | coverage group passes (100%, 100% in doc/verification.rst) | closure2 sign-off | met |
-| Logic cells | about 50,000 (estimate) | 32,428 at 8 lanes (34,685 with buffers and ties) | closure2 sign-off | 35% below, stated |
-| Outline | die ratio 1.6, at most 59,296.2 um2 | 308.016 x 192.510 um (59,296 um2) | closure2 sign-off | met, frozen |
-| Setup at SS, routed | 0 ps | -28.5 ps, 23 endpoints (TNS -229.9 ps) | closure2 sign-off | open |
-| Hold at TT / FF, routed | 0 ps | TT passes / -18.3 ps (16 endpoints) | closure2 sign-off | TT met, FF open |
-| Clock insertion / skew, SS (sign-off parasitics) | 350 / 80 ps | 410 / 160 ps | closure2, own script | open |
-| Clock insertion / skew, FF (sign-off parasitics) | 350 / 80 ps | 331 / 160 ps | closure2, own script | skew open |
-| Port register skew, clock slew | sign-off's limits | 121.2 ps (47.05), 406 ps at TT (60) | closure2 sign-off | open |
-| Signal slew | 0.32 ns | 23 pins over at SS, worst 0.443 ns | closure2 sign-off | open |
-| Scan port buffers | every port buffered | 18 scan ports buffered, item passes | closure2 sign-off | met |
-| Hold buffers | under 10% of cell area | 4.28% (3,280 cells) | closure2, own script | met |
-| SLVT share | at most 28% | 2.70% of cells | closure2, own script | met |
-| Scan shift, all 9 chains | passes | 9 chains shift on the final netlist; floorplan check passes | closure2, own script | met |
+| Whole sign-off, both modes, SS/TT/FF | SIGNOFF PASS | FAIL: 26 groups pass; electrical open (row in `signoff/pending`) | closure3 sign-off | open |
+| Cycles per symbol (bench) | at most 27,648 | 27,648 | closure3 sign-off | met |
+| Bench runs | all pass | 16 of 16 bench items; gate-level 24 of 24 | closure3 sign-off | met |
+| Mutants | 85% of 30, 70% of 20 | group passes | closure3 sign-off | met |
+| Line and branch coverage | 90% | coverage group passes (100%, 100% in doc/verification.rst) | closure3 sign-off | met |
+| Logic cells | about 50,000 (estimate) | 32,428 at 8 lanes (34,685 with buffers and ties) | closure3 sign-off | 35% below, stated |
+| Outline | die ratio 1.6, at most 59,296.2 um2 | 308.016 x 192.510 um (59,296 um2) | closure3 sign-off | met, frozen |
+| Setup at SS, routed | 0 ps | +12.1 ps | closure3 sign-off | met |
+| Hold at TT / FF, routed | 0 ps | +5.1 ps (worst corner) | closure3 sign-off | met |
+| Clock insertion / skew, SS (sign-off parasitics) | 350 / 80 ps | 373 / 126 ps | closure3, own script | open |
+| Clock insertion / skew, FF (sign-off parasitics) | 350 / 80 ps | 280 / 109 ps | closure3, own script | skew open |
+| Port register skew, clock slew | sign-off's limits | items pass | closure3 sign-off | met |
+| Signal slew | 0.32 ns | 14 pins over, worst 0.400 ns | closure3 sign-off | open |
+| Scan port buffers | every port buffered | item passes | closure3 sign-off | met |
+| Hold buffers | under 10% of cell area | 4.12% (3,142 cells) | closure3, own script | met |
+| SLVT share | at most 28% | 3.06% of cells | closure3, own script | met |
+| Scan shift, all 9 chains | passes | 9 chains shift on the final netlist; floorplan check passes | closure3, own script | met |
 | No control output unknown after reset | none | 0 of 9,720 samples | own script | met (RTL) |
-| Static IR drop (assumed bumps) | 3% per rail | 2.54% (VDD) at 164.8 mW | closure2 sign-off | met |
-| DRC, LVS, routing rules | clean | deck, trace and router checks pass | closure2 sign-off | met |
-| Equivalence to RTL | proved | equiv passes (scan_en at 0) | closure2 sign-off | met |
-| Liberty abstract against the slice | within 2 ps | 918 arcs at SS and FF, largest 0.00 ps | closure2, make check-abstract | met |
+| Static IR drop (assumed bumps) | 3% per rail | 2.53% (VDD) at 164.45 mW | closure3 sign-off | met |
+| DRC, LVS, routing rules | clean | deck, trace and router checks pass | closure3 sign-off | met |
+| Equivalence to RTL | proved | equiv passes (scan_en at 0) | closure3 sign-off | met |
+| Liberty abstract against the slice | within 2 ps | 918 arcs at SS and FF, largest 0.00 ps | closure3, make check-abstract | met |
 
 ## Layout of the repository
 
@@ -109,32 +111,29 @@ failing self-test. It took about 14 minutes on a clean checkout of commit
 dccee9f (8 threads, with a sign-off run sharing the machine).
 
 `make final` builds the GDS: on 8 threads about 15 minutes of placement,
-4 of clock tree, 40 of global routing and repair, 52 of detailed routing,
-and about 60 for the ECO stage, whose second detailed routing takes 46.
-Detailed routing peaks near 30 GB. `make signoff` writes the views
-(`make views`, about 3 minutes), runs the whole sign-off (about 9 minutes),
-the abstract check and the project's scripts. `make picture STAGE=6_final`
-draws a layout picture with the clock tree, and
-`make report-weight-select STAGE=3_place` reports the weight select per
-bank. Stages rerun only when the content of their inputs changes.
+4 of clock tree, 40 of global routing and repair, 75 of detailed routing,
+about 60 for each of the two ECO rounds (each with a detailed routing of
+45 to 51), 4 for the Vt stage and 5 for the final stage. Detailed routing
+peaks near 30 GB. `make signoff` writes the views (`make views`, about 3
+minutes), runs the whole sign-off (about 15 minutes), the abstract check
+and the project's scripts. `make picture STAGE=6_final` draws a layout
+picture with the clock tree, and `make report-weight-select STAGE=3_place`
+reports the weight select per bank. Stages rerun only when the content of
+their inputs changes.
 
 ## Open items
 
 Open items stand in `signoff/pending`, one row for each failing item of the
 whole sign-off run, with its figure and cause. The open work, in order
-(runs/closure2.rst gives the reasons):
+(runs/closure3.rst gives the reasons):
 
-- the clock tree: branches of the tree builder that cross the input bank
-  columns and the south weight bank are routed round them (one leaf-level
-  net 311 um long, up to 464 ps of slew). This sets the insertion, skew,
-  clock slew, signal slew, port skew and the port hold misses. The fourth
-  design (region roots, `flow/trials/clock_regions.tcl`) is better at
-  global routing but still misses, and has not been routed; the fifth is
-  to place the upper levels by script as taps off the macros and leave the
-  tree builder only the leaf level;
-- a second ECO round: rerouting every net, clock nets included, took
-  33.7 ps of the setup that the repair gained;
-- a clean-checkout `make signoff` (about 4 hours) and release 1.0; no
-  `v1.0` tag exists. `views/` holds the LEF and Liberty of the closure2
-  database.
-
+- a clean-checkout `make signoff` of this flow (about 4.5 hours) and
+  release 1.0; no `v1.0` tag exists. `views/` holds the LEF and Liberty of
+  the closure3 database;
+- the signal slew misses: 14 pins, worst 0.400 ns, on nets where
+  repair_design failed to buffer (RSZ-0075);
+- the clock insertion and skew: the gated tree's level-2 net that spans
+  the channel and the main region (about 70 ps of wire to its far loads)
+  sets the latest registers. The fifth tree design, upper levels placed by
+  script as taps and the tree builder only at the leaf level, is not made
+  yet.
