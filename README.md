@@ -33,7 +33,8 @@ A last stage swaps cells between LVT and SLVT with no wire changed
 The figures below come from the third closure run ("closure3",
 runs/closure3.rst): the route of the second closure run (flow of commit
 4bc108e up to detailed routing, unchanged since) taken through the two ECO
-rounds, the Vt stage and the final stage of this commit's flow, then
+rounds, the Vt stage and the final stage of the flow of commit 3ddfea5
+(the files of those stages are unchanged since), then
 `make views`, one whole `signoff run signoff/bfc_slice.toml --record`
 (runs/signoff.csv) and every project script. It was not a clean-checkout
 `make signoff`, and the first ECO round ran with the scripts before their
@@ -107,8 +108,8 @@ the four-state simulation, the flow through global placement with its checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies), `signoff run --early` on the placed database, the floorplan check
 (with the frozen outline) and the scan shift simulation, each with its
-failing self-test. It took about 14 minutes on a clean checkout of commit
-dccee9f (8 threads, with a sign-off run sharing the machine).
+failing self-test. It took 14 minutes (842 s) on a clean checkout of
+commit 3ddfea5.
 
 `make final` builds the GDS: on 8 threads about 15 minutes of placement,
 4 of clock tree, 40 of global routing and repair, 75 of detailed routing,
