@@ -305,9 +305,10 @@ of section 6.6 are estimates, because the kit's SRAM views are abstract.
 9. Open items
 =============
 
-The slice is signed off (release 1.0). The one open item is the clock
-insertion and skew of the project's own check, which does not enter the
-sign-off. It reads 393 ps and 143 ps at SS and 297 ps and 124 ps at FF,
+The slice is not signed off (release 1.0, commit fc2325e). The sign-off
+command passes, but the requirements also ask the project's own scripts to
+pass, and the project's clock check misses its limits: the clock
+insertion and skew. It reads 393 ps and 143 ps at SS and 297 ps and 124 ps at FF,
 against 350 ps and 80 ps at both corners. Setup and hold inside the slice
 pass at every corner with that skew. The release note of 1.0 lists the
 weaknesses.

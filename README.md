@@ -20,13 +20,16 @@ buffers, clock gates and clock wires are drawn over the placed cells.
 
 ## Status
 
-Release 1.0 (tag `v1.0`) is **signed off**: the whole
-`signoff run signoff/bfc_slice.toml --record` read SIGNOFF PASS (28 groups
-pass, runs/signoff.csv), and `signoff run ... --release` passed too. The
-project's own clock check still fails: the clock insertion and skew read
-393 / 143 ps at SS and 297 / 124 ps at FF against 350 / 80 ps. That item
-stands open in `signoff/pending` as a project row, and doc/release-1.0.rst
-lists it with the other open items and weaknesses.
+Release 1.0 (commit fc2325e) is **not signed off**. The sign-off command
+passes: the whole `signoff run signoff/bfc_slice.toml --record` read
+SIGNOFF PASS (28 groups pass, runs/signoff.csv), and
+`signoff run ... --release` passed too. The requirements ("Verification
+and sign-off") count the design as signed off only when that run passes
+and the project's own scripts pass as well, and the project's clock check
+fails: the clock insertion and skew read 393 / 143 ps at SS and
+297 / 124 ps at FF against 350 / 80 ps. That item stands open in
+`signoff/pending` as a project row, and doc/release-1.0.rst lists it with
+the other open items and weaknesses.
 
 The RTL is frozen (commit a38f684) and the outline at 308.016 x 192.510 um.
 The flow clones every clock gate beside its registers and builds one SLVT
@@ -51,6 +54,7 @@ check step with `make -k`.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Whole sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 28 groups; `--release` passes | release, cedaec1 | met |
+| Project scripts, clock check at SS and FF | insertion 350 ps, skew 80 ps | 393 / 143 ps SS, 297 / 124 ps FF | release sign-off | **missed**: not signed off |
 | Cycles per symbol (bench) | at most 27,648 | 27,648 | release sign-off | met |
 | Bench runs | all pass | 16 of 16 bench items; gate-level 24 of 24 | release sign-off | met |
 | Mutants | 85% of 30, 70% of 20 | 90% and 80% | release sign-off | met |
