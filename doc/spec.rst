@@ -346,16 +346,50 @@ inside the slice.
 --------
 
 One tree from the ``clk`` pin drives every ``clk`` flop, every clock gate and
-the 27 macro clock pins. A root buffer beside the pin and one repeater carry
-the clock to a core buffer in the middle of the logic. Every clock gate is
-cloned there into one ``ICGx4`` SLVT gate per group of at most 12 registers
-within 30 um, placed at the group's centre (``flow/clock.tcl``). The 40
-enables of the netlist give 387 gates. The tree builder then builds one tree
-from the core buffer to the ungated registers and the gates, with leaf
-clusters of at most 12 registers or 8 gates within 30 um. A gated register
-is therefore one gate delay behind the leaf buffer that an ungated register
-hangs on, and the tree builder delays the ungated side by about that much.
-Every clock buffer and gate is SLVT.
+the 27 macro clock pins. A root buffer beside the pin and one repeater (the
+trunk buffer, at y 50) carry the clock north to a core buffer at y 98 in
+the middle of the logic. Every clock buffer and gate is SLVT.
+
+The bank columns block M1 to M4, and the tree builder does not see them, so
+the levels above the leaves are placed by script (``flow/clock.tcl``). The
+die is cut into sides that never span a column: west of the first input
+bank column, the channel between the input bank columns, the strip south
+of the columns, the two sides of the compressor banks, and the main area.
+Every clock gate is cloned into one ``ICGx4`` gate per group of at most 12
+registers of one side within 30 um, placed at the group's centre. Gates and
+ungated registers hang on taps (``BUFx16f``) of their own, each at the centre
+of its sinks and never across two sides. The tree builder builds only below
+the taps, with leaf clusters of at most 12 registers or 8 gates within
+30 um, and the gate clones drive their registers directly. A gated register
+is therefore one gate delay behind its tap, and 0 to 4 delay buffers
+(about 17 ps each at SS) ahead of a register tap stand in for it and even
+out the branches.
+
+Eight branch buffers (``BUFx24``) feed the taps. The following table gives
+their feeds. A feed never runs through the 14 um gap between weight bank 8
+and the compressor banks, where M6 is nearly full and an east feed at y 92
+was routed 58 ps late in a trial tree. Horizontal feeds over a column run
+on M6, the only free horizontal layer there.
+
+==============  ============  ==============  =============================================
+Branch          Fed from      Place (um)      Path and taps
+==============  ============  ==============  =============================================
+``north``       core          160, 118        Main area north: 4 gate and 2 register taps
+``south``       core          146, 45         Main area south-west: 3 gate and 2 register taps
+``east_feed``   trunk         172, 118        North through the main area to y 118
+``east``        east_feed     197, 118        M6 over compressor bank 0: both compressor
+                                              sides and the main area east, 2 gate and 3
+                                              register taps
+``east_south``  trunk         200, 80         M6 over weight bank 8: main area south-east
+                                              and south-east strip, 1 gate and 2 register
+                                              taps
+``far``         east_south    245, 95         East inner column gap: the beam port gates
+``feed``        trunk         125, 18         Strip south of the columns, 1 register tap
+``west``        feed          89, 90          North between the weight and input columns:
+                                              1 gate and 4 register taps
+``channel``     feed          111, 60         North in the input channel: 1 gate and 1
+                                              register tap
+==============  ============  ==============  =============================================
 
 A macro's internal clock lags its pin by its internal latency, assumed to be
 60 ps for a 256x256, 40 ps for a 128x64 and 30 ps for a 256x32 (estimates).
@@ -365,44 +399,50 @@ skew at most 80 ps, both counting the latency inside the macros, at SS and
 at FF.
 
 The macro pins hang on a trunk of their own (``flow/macro_clock.tcl``) that
-branches off at the first repeater. The upper column banks are turned over,
+branches off at the trunk buffer. The upper column banks are turned over,
 so their clock pins face the gap between the bank rows, where a north trunk
 runs west and east; the lower banks' pins face the south edge and hang on a
 south trunk. Every bank has its last repeater beside its pin, and bank 8, a
 few um from the ``clk`` pin, gets its depth from a chain of six repeaters.
-The trunk nets are routed with double width and spacing, because without a
-rule the north trunk routed about 110 ps slower than its estimate.
-``ring_clk`` has a small tree of its own from its south pin and meets the
-same limits.
+The root, trunk and macro trunk nets are routed with double spacing,
+because without a rule the north trunk routed about 110 ps slower than its
+estimate. ``ring_clk`` has a small tree of its own from its south pin and
+meets the same limits.
+
+The ECO rounds on the routed slice route every signal net again, the clock
+nets included, from their global routes. The clock arrivals are measured
+again on each round's extraction.
 
 6.2 Arrival budget
 ------------------
 
-The following table gives the planned arrivals in ps, from the ``clk`` pin.
-The effective arrival of a macro is its pin arrival plus its latency. The
-flop window leaves 10 ps of the 80 ps skew for the difference between the
-tree's estimate and its extraction.
+The following table gives the arrival budget in ps, from the ``clk`` pin,
+for each class of sink. The effective arrival of a macro is its pin arrival
+plus its latency. The budget keeps 10 ps of the 80 ps skew for the
+difference between the global routes' estimate and the extraction, so every
+class lies within a 70 ps window at each corner. The figures of the flow's
+tree against it are given in runs/tap-tree.rst.
 
-===========================  =====  =======  ============  ============
-Sinks                        Pins   Inside   SS effective  FF effective
-===========================  =====  =======  ============  ============
-Ungated flops                790    0        265 to 335    205 to 255
-Gated flops                  2903   0        270 to 340    210 to 260
-Weight banks, ``clk``        9      60       260 to 310    200 to 255
-Input banks, ``rclk/wclk``   16     40       260 to 300    200 to 245
-Compressor banks, ``clk``    2      30       265 to 300    205 to 245
-Insertion, latest sink                       340           260
-Skew, all sinks                              70            55
-===========================  =====  =======  ============  ============
+=============================  =====  =======  ============  ============
+Sinks                          Pins   Inside   SS effective  FF effective
+=============================  =====  =======  ============  ============
+Ungated flops                  790    0        265 to 330    195 to 250
+Gated flops                    2903   0        265 to 330    195 to 250
+Weight banks 0, 2, 4, 6, 8     5      60       285 to 330    225 to 250
+Weight banks 1, 3, 5, 7        4      60       300 to 335    235 to 265
+Input banks, ``rclk/wclk``     16     40       300 to 330    230 to 250
+Compressor banks, ``clk``      2      30       295 to 330    225 to 250
+Insertion, latest sink                         340           265
+Skew, all sinks                                70            70
+=============================  =====  =======  ============  ============
 
-The macros sit in the early part of the window, which helps the 50 ps
-macro input hold at FF and the read paths at SS. About two hold buffers
-(``HB1xp67``, 0.058 um2) per macro input are budgeted. For 3,630 macro inputs
-that is about 420 um2, or 6% of the estimated cell area against the 10%
-limit.
-
-The trial trees that led to this design are recorded in runs/closure.rst,
-each measured with ``scripts/check_clock.tcl`` against this table.
+The upper column banks (1, 3, 5, 7) are the farthest macros from the
+``clk`` pin, about 227 um of clock path, and sit at the late end of the
+window. The macro pins lead the flops' mean by 0 to 60 ps at SS, which
+helps the read paths. The 50 ps hold of the macro inputs at FF is met by
+the hold buffers of the repair, about two ``HB1xp67`` (0.058 um2) per macro
+input. For 3,630 macro inputs that is about 420 um2, or 6% of the estimated
+cell area against the 10% limit.
 
 6.3 Weight-select budget
 ------------------------
