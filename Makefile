@@ -53,6 +53,19 @@ define run_stage
 	fi
 endef
 
+# Clock arrivals on an ECO round's last extraction, at SS and FF. A limit
+# missed there is printed and the flow goes on, since the sign-off step
+# judges the final slice. A report that is not made stops the flow.
+#   $(1) result of the round
+define round_clock
+	@for corner in ss ff; do \
+	    ODB=$(RESULTS)/$(1).odb CLOCK_CORNER=$$corner SPEF=$(RESULTS)/$(1)_after.spef CLOCK_REPORT_DIR=$(LOGS)/$(1)_clock \
+	        $(CHECK_OPENROAD) scripts/check_clock.tcl > $(LOGS)/$(1)_clock_$$corner.log 2>&1; \
+	    grep '^check_clock: \(PASS\|FAIL\) ' $(LOGS)/$(1)_clock_$$corner.log || \
+	        { echo "$(1): no clock report at $$corner, log in $(LOGS)/$(1)_clock_$$corner.log"; exit 1; }; \
+	done
+endef
+
 FLOORPLAN_FILES = $(wildcard flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/pin_order.cfg flow/scan_replace.tcl)
 
 # ----------------------------------------------------------------------------
@@ -84,9 +97,11 @@ route: grt
 
 eco: route
 	$(call run_stage,eco,flow/eco.tcl flow/clock_split.tcl flow/slew_split.tcl $(FUNC_SDC),route,ECO_ROUND=1 RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run,$(DONT_USE),5_4_eco.odb,5_4_eco.,)
+	$(call round_clock,5_4_eco)
 
 eco2: eco
 	$(call run_stage,eco2,flow/eco.tcl flow/clock_split.tcl flow/slew_split.tcl $(FUNC_SDC),eco,ECO_ROUND=2 RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 run,$(DONT_USE),5_4_eco2.odb,5_4_eco2,)
+	$(call round_clock,5_4_eco2)
 
 eco_vt: eco2
 	$(call run_stage,eco_vt,flow/eco_vt.tcl $(FUNC_SDC),eco2,RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_vt run,$(DONT_USE),5_5_vt.odb,5_5,)

@@ -14,7 +14,9 @@ clocking, was reviewed against the requirements before design work. The
 review worked concrete cases through the plan and recomputed its budgets, and
 each finding comes with its failing case. Findings R1 to R16 come from that
 review, and a second review of the revised plan found S1 to S5. Each fix is
-now part of the specification or of *bfc_slice interface*.
+now part of the specification or of *bfc_slice interface*. A review of the
+clock plan of release 1.1 (spec 6.1 and 6.2, the tap tree on global-route
+estimates of trial h in runs/tap-tree.rst) found T1 to T5.
 
 A finding is serious when its case changes what the slice does at its ports
 or misses a target, and lesser when it corrects the plan without such an
@@ -111,6 +113,26 @@ S5   The 273-PRB carrier does not fill 16      lesser    Every slice receives 18
      slices of 18 PRBs, and nothing said what            and weights, zeros above the carrier,
      the last slice receives for PRBs 273 to             and the beam receiver discards PRB
      287.                                                indices above 272.
+T1   The tap tree reads 336.4 ps and 70.9 ps   serious   The east feed runs over the compressor    flow run of      open
+     at SS on global routes, 13.6 ps and                 banks, off the full M6 of the gap at      runs/tap-tree
+     9.1 ps inside the limits, while the ECO             y 92. Still open: the core and branch
+     rounds route every clock net again and              nets carry no routing rule, the rounds
+     moved the 1.0 tree by 17 to 20 ps. A                cannot yet keep clock wires
+     17 ps move of the west macro trunk                  (runs/trial-eco-reroute.rst), and the
+     gives bank 1 353 ps and 88 ps of skew.              delays are set on estimates.
+T2   The ECO rounds report no clock figure,    lesser    Each round's clock arrivals are           ECO rounds of    fixed
+     so a round that breaks the skew limit               reported at SS and FF on its last         runs/tap-tree
+     goes on unseen until the final checks.              extraction.
+T3   Weight bank 1 reads 336.4 ps against its  lesser    One delay buffer more on the comp_mid     next tree run    open
+     class limit of 335 ps, and the skew                 and main_e register taps, or 6 ps out of
+     70.9 ps against the 70 ps window of the             bank 1's leg.
+     budget (spec 6.2).
+T4   The record that spec 6.2 cites for the    lesser    runs/tap-tree.rst holds the trials and    runs/tap-tree    fixed
+     tap delays does not exist.                          the flow run.
+T5   The branch table gives 4 and 3 gate taps  lesser    Both tables corrected.                    specification    fixed
+     to north and south where the script has
+     3 and 2, and 6.2 gives 790 ungated flops
+     where the tree has 723.
 ===  ========================================  ========  ========================================  ===============  =======
 
 2. Coverage

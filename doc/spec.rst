@@ -374,8 +374,8 @@ on M6, the only free horizontal layer there.
 ==============  ============  ==============  =============================================
 Branch          Fed from      Place (um)      Path and taps
 ==============  ============  ==============  =============================================
-``north``       core          160, 118        Main area north: 4 gate and 2 register taps
-``south``       core          146, 45         Main area south-west: 3 gate and 2 register taps
+``north``       core          160, 118        Main area north: 3 gate and 2 register taps
+``south``       core          146, 45         Main area south-west: 2 gate and 2 register taps
 ``east_feed``   trunk         172, 118        North through the main area to y 118
 ``east``        east_feed     197, 118        M6 over compressor bank 0: both compressor
                                               sides and the main area east, 2 gate and 3
@@ -426,7 +426,7 @@ tree against it are given in runs/tap-tree.rst.
 =============================  =====  =======  ============  ============
 Sinks                          Pins   Inside   SS effective  FF effective
 =============================  =====  =======  ============  ============
-Ungated flops                  790    0        265 to 330    195 to 250
+Ungated flops                  723    0        265 to 330    195 to 250
 Gated flops                    2903   0        265 to 330    195 to 250
 Weight banks 0, 2, 4, 6, 8     5      60       285 to 330    225 to 250
 Weight banks 1, 3, 5, 7        4      60       300 to 335    235 to 265
