@@ -106,6 +106,7 @@ report floorplan_frozen [expr {abs($die_width - $frozen_width) < 0.0005 && abs($
 set macros {}
 set macro_area 0.0
 set placed_cell_area 0.0
+set logic_cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -114,15 +115,22 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set placed_cell_area [expr {$placed_cell_area + $area}]
+    if {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+      set logic_cell_area [expr {$logic_cell_area + $area}]
+    }
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set starting  [expr {100.0 * ($synth_cell_area + $macro_area) / $core_area}]
 set placed    [expr {100.0 * ($placed_cell_area + $macro_area) / $core_area}]
 
+# Placed counts filler, decap and tap cells too. Logic leaves them out and
+# compares with the starting figure.
+set logic     [expr {100.0 * ($logic_cell_area + $macro_area) / $core_area}]
+
 report floorplan_utilization [expr {$starting <= 56.0 && $starting >= 55.5}] \
-  [format "starting %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2), placed %.2f%%" \
-    $starting $synth_cell_area $macro_area $core_area $placed]
+  [format "starting %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2), placed %.2f%%, logic and macros %.2f%% (cells %.1f um2)" \
+    $starting $synth_cell_area $macro_area $core_area $placed $logic $logic_cell_area]
 
 # ----------------------------------------------------------------------------
 # Macro orientations and places
