@@ -145,7 +145,9 @@ foreach name $holds {
 puts "eco: $removed of [llength $holds] hold buffers on paths that miss setup removed"
 figures unbuffered
 
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Buffer removal inside the round's incremental global route stopped with
+# GRT-0703 on the tap tree's first round, as remove_buffers did before.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 foreach name $::slew_split_buffers {
     unset_dont_touch [get_cells $name]

@@ -72,7 +72,32 @@ as in release 1.0.
 Flow run
 ========
 
-This section is written when the run ends.
+The flow ran from the tree stage at commit 3c1134d in the working build
+folder, on 8 threads, from the placed database of the release 1.0 run
+(same inputs up to placement). The tree stage added 981 hold buffers. The
+following table gives the clock check at each step.
+
+===============================  ============  ============
+Step                             SS ins./skew  FF ins./skew
+===============================  ============  ============
+Global route (5_1_grt.odb)       332 / 54      260 / 60
+===============================  ============  ============
+
+At global route the latest sinks are weight banks 1 and 3 at 331.9 and
+325.6 ps effective at SS (259.9 and 253.9 ps at FF), and the flops arrive
+at 277.4 to 309.9 ps at SS and 199.9 to 229.5 ps at FF. Every class is
+inside its row of spec 6.2.
+
+.. code-block:: text
+
+   check_clock: PASS  SS clk insertion 332 ps, skew 54 ps (3653 sinks); ring_clk insertion 84 ps, skew 8 ps (97 sinks), limits 350.0/80.0 ps
+   check_clock: PASS  FF clk insertion 260 ps, skew 60 ps (3653 sinks); ring_clk insertion 57 ps, skew 8 ps (97 sinks), limits 350.0/80.0 ps
+
+The global-route report reads a worst setup slack of -85.5 ps and a TNS of
+-2,634 ps at SS, against -24.8 ps and -110.6 ps in the release 1.0 run.
+The worst path runs from the weight select copy ``u_seq.g_select[5]`` to
+lane 5 through a net with 211.7 ps of slew at its load. The ECO rounds
+repair on the extracted wires.
 
 Weaknesses
 ==========
