@@ -417,11 +417,13 @@ again on each round's extraction.
 ------------------
 
 The following table gives the arrival budget in ps, from the ``clk`` pin,
-for each class of sink. The effective arrival of a macro is its pin arrival
-plus its latency. The budget keeps 10 ps of the 80 ps skew for the
-difference between the global routes' estimate and the extraction, so every
-class lies within a 70 ps window at each corner. The figures of the flow's
-tree against it are given in runs/tap-tree.rst.
+for each class of sink, on the global routes' estimates. The effective
+arrival of a macro is its pin arrival plus its latency. The budget keeps
+10 ps of the 80 ps skew for the difference between the estimate and the
+extraction, so every class lies within a 70 ps window at each corner. The
+extraction of the routed tree reads every class about 20 to 25 ps earlier
+than the estimate, which leaves the skew as it is. The figures of the
+flow's tree against the budget are given in runs/tap-tree.rst.
 
 =============================  =====  =======  ============  ============
 Sinks                          Pins   Inside   SS effective  FF effective

@@ -81,6 +81,7 @@ following table gives the clock check at each step.
 Step                             SS ins./skew  FF ins./skew
 ===============================  ============  ============
 Global route (5_1_grt.odb)       332 / 54      260 / 60
+Detailed route, extracted        307 / 52      240 / 56
 ===============================  ============  ============
 
 At global route the latest sinks are weight banks 1 and 3 at 331.9 and
@@ -92,6 +93,10 @@ inside its row of spec 6.2.
 
    check_clock: PASS  SS clk insertion 332 ps, skew 54 ps (3653 sinks); ring_clk insertion 84 ps, skew 8 ps (97 sinks), limits 350.0/80.0 ps
    check_clock: PASS  FF clk insertion 260 ps, skew 60 ps (3653 sinks); ring_clk insertion 57 ps, skew 8 ps (97 sinks), limits 350.0/80.0 ps
+
+Extracted after detailed routing (5_3_fillcell.odb with the first ECO
+round's extraction of it), the tree reads 25 ps less insertion at SS than
+its global-route estimate, and about the same skew.
 
 The global-route report reads a worst setup slack of -85.5 ps and a TNS of
 -2,634 ps at SS, against -24.8 ps and -110.6 ps in the release 1.0 run.
