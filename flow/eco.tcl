@@ -32,16 +32,10 @@ set block [ord::get_db_block]
 
 # The platform has one set of extraction rules, which sign-off also applies
 # at every corner. read_spef without -corner annotates only the first one.
-# Nets that the repair makes or changes have no extracted parasitics. The
-# first rounds timed them as bare pins and gave back 30 to 45 ps of setup at
-# the next extraction. Placement estimates are made first, so that the
-# resizer estimates every net it changes, and the extraction then replaces
-# them on the routed nets.
 proc extract {tag} {
     set spef $::env(RESULTS_DIR)/${::eco_out}_$tag.spef
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
-    estimate_parasitics -placement
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }

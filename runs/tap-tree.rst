@@ -82,6 +82,7 @@ Step                             SS ins./skew  FF ins./skew
 ===============================  ============  ============
 Global route (5_1_grt.odb)       332 / 54      260 / 60
 Detailed route, extracted        307 / 52      240 / 56
+ECO round 1, extracted           307 / 53      240 / 56
 ===============================  ============  ============
 
 At global route the latest sinks are weight banks 1 and 3 at 331.9 and
@@ -97,6 +98,9 @@ inside its row of spec 6.2.
 Extracted after detailed routing (5_3_fillcell.odb with the first ECO
 round's extraction of it), the tree reads 25 ps less insertion at SS than
 its global-route estimate, and about the same skew.
+
+The first ECO round routed all 42,640 signal nets again, and the clock
+figures moved by at most 1 ps.
 
 The global-route report reads a worst setup slack of -85.5 ps and a TNS of
 -2,634 ps at SS, against -24.8 ps and -110.6 ps in the release 1.0 run.
