@@ -16,7 +16,9 @@ same route with the two ECO rounds, clock splits and Vt stage of the
 commit that records it (runs/closure3.rst). The release rows are the
 clean-checkout run of release 1.0 (runs/release.rst), which read SIGNOFF
 PASS. A trial tree with script-placed taps (runs/trial-tap-tree.rst) was
-judged on global-route estimates only and has no row. A star marks the run of 3b7f9b7 whose trunk
+judged on global-route estimates only and has no row. The tap-tree rows are
+the flow run of release 1.1's tree (runs/tap-tree.rst) in the working build
+folder; their setup figures time ``scan_en`` as a free input. A star marks the run of 3b7f9b7 whose trunk
 nets were given the double-spacing rule by hand before detailed routing.
 The detailed-route and ECO rows are the ECO stage's OpenRCX figures; the
 ECO row's DRC count is the router's, before the dropped patches.
@@ -55,4 +57,8 @@ release (ECO 1)        5c59544   ECO          -41.5      -1,004.9  -76.0       \
 release (ECO 2)        5c59544   ECO          -32.7      -88.2     +3.3        \-        0       \-
 release (Vt swaps)     5c59544   Vt stage     +10.4      0         +3.4        \-        \-      \-
 release (sign-off)     cedaec1   GDS          +10.4      0         +3.4        0         0       5,609.2
+tap-tree (tree)        3c1134d   clock tree   -26.7      \-        +10 margin  \-        \-      981 hold buffers
+tap-tree (route)       3c1134d   global rt.   -85.5      -2,634    1 end       0         \-      \-
+tap-tree (detailed)    3c1134d   det. route   -148.6     -22,307   -4.0        \-        0       \-
+tap-tree (ECO 1)       fd79915   ECO          -51.2      -4,455.9  +9.6        \-        0       \-
 =====================  ========  ===========  =========  ========  ==========  ========  ======  ==========================

@@ -72,9 +72,17 @@ as in release 1.0.
 Flow run
 ========
 
-The flow ran from the tree stage at commit 3c1134d in the working build
-folder, on 8 threads, from the placed database of the release 1.0 run
-(same inputs up to placement). The tree stage added 981 hold buffers. The
+The flow ran from the tree stage in the working build folder, on 8
+threads, from the placed database of the release 1.0 run (same inputs up
+to placement). The tree, global route and detailed route ran with the flow
+files of commit 3c1134d. The first ECO round stopped with GRT-0703 in the
+setup repair's buffer removal and ran again with the files of fd79915
+(``-skip_buffer_removal``). The second round stopped with EST-0104 in
+``repair_design`` and ran with the files of 8df3f01, which drop the
+placement estimates again. The stamp of the first round was set by hand to
+the hash of the 8df3f01 files, so that ``make`` kept that round and did
+not run it again, since it had run with the estimates. This is not a
+clean-checkout run of one commit. The tree stage added 981 hold buffers. The
 following table gives the clock check at each step.
 
 ===============================  ============  ============
