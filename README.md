@@ -31,19 +31,38 @@ fails: the clock insertion and skew read 393 / 143 ps at SS and
 `signoff/pending` as a project row, and doc/release-1.0.rst lists it with
 the other open items and weaknesses.
 
+Release 1.1 is in progress, and its one job is the clock tree. The flow
+now builds a tree whose branch buffers and taps are placed by script above
+the leaves, each tap on one side of the bank columns (`flow/clock.tcl`,
+spec 6.1 and 6.2). Its flow run (runs/tap-tree.rst, working build folder,
+not a clean checkout) meets the clock limits at every step measured so far.
+The figures below are from that run, with the commit of each stage given in
+the record.
+
+| Step | Clock insertion / skew, SS | FF | Setup at SS, flow (scan_en free) |
+|---|---|---|---|
+| Global route, estimates | 332 / 54 ps | 260 / 60 ps | -85.5 ps |
+| Detailed route, extracted | 307 / 52 ps | 240 / 56 ps | -148.6 ps |
+| ECO round 1, extracted | 307 / 53 ps | 240 / 56 ps | -51.2 ps (-18.6 ps with scan_en at 0) |
+The release run, one `make signoff` from a clean checkout of one commit
+with rebuilt views, has not been made, so release 1.1 is not signed off
+either. The release 1.0 figures in the table below still stand for the
+landed views.
+
 The RTL is frozen (commit a38f684) and the outline at 308.016 x 192.510 um.
-The flow clones every clock gate beside its registers and builds one SLVT
-tree, routes the trunk nets on a double-spacing rule and buffers the scan
-ports. On the routed database it runs two ECO rounds (`flow/eco.tcl`):
+The flow clones every clock gate beside its registers, hangs the clones
+and the ungated registers on script-placed taps, lets the tree builder
+build below the taps only, routes the trunk nets on a double-spacing rule
+and buffers the scan ports. On the routed database it runs two ECO rounds (`flow/eco.tcl`):
 each splits the clock nets that cross an input bank column
-(`flow/clock_split.tcl`), buffers signal nets whose routed wire breaks the
+(`flow/clock_split.tcl`, which adds no buffer to the tap tree), buffers signal nets whose routed wire breaks the
 slew margin half way along that wire (`flow/slew_split.tcl`), takes out
 hold buffers that a late clock had needed, repairs on extracted parasitics
 and routes again. A last stage swaps cells between LVT and SLVT with no
 wire changed (`flow/eco_vt.tcl`). `make views` writes the integration
 views.
 
-The figures below come from the release run (runs/release.rst): a fresh
+The targets table below gives release 1.0, from its release run (runs/release.rst): a fresh
 clone with an empty build folder, `make grt` at commit 2f82f51 and
 `make signoff` at commit 5c59544 (same inputs up to global routing), the
 rebuilt views committed as f1034f6, and the recorded and release sign-off
@@ -129,14 +148,19 @@ the content of their inputs changes.
 ## Open items
 
 `signoff/pending` holds no row of the sign-off command. Its rows are the
-project's own clock check, with figure and cause. The open work, in order
-(runs/release.rst and doc/release-1.0.rst give the reasons):
+project's own clock check of release 1.0, with figure and cause. The open
+work, in order:
 
-- the clock insertion and skew: 393 / 143 ps at SS and 297 / 124 ps at FF
-  against 350 / 80 ps. The tree builder's upper levels span the input bank
-  columns. A tree with script-placed taps above the leaves
-  (`flow/trials/clock_taps.tcl`) met both limits on global-route estimates
-  (320 / 73 ps and 247 / 73 ps, runs/trial-tap-tree.rst); it has not been
-  routed, and one variant of it missed by route detours;
-- each ECO round routes every net again, which moves the clock wires
-  (20 ps of clock skew between the third closure run and the release run).
+- the release run of 1.1: one `make signoff` from a clean checkout of one
+  commit with build/ empty, the views rebuilt and committed before it, and
+  `signoff run --record` and `--release` at that commit;
+- the review findings T1 and T3 (doc/design_review.rst): the core and
+  branch nets of the tree carry no routing rule, and the tap delays were
+  set on global-route estimates;
+- each ECO round still routes every signal net again. A round that kept the
+  unchanged wires met 878,000 router violations (runs/trial-eco-reroute.rst).
+  On the tap tree the reroute moved the clock figures by at most 1 ps, but
+  it costs 30 to 56 ps of setup a round, which the placement estimates of
+  the new nets did not cure;
+- `flow/clock_split.tcl` added no buffer to the tap tree in either round and
+  is still run in each round.
