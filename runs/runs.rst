@@ -61,4 +61,5 @@ tap-tree (tree)        3c1134d   clock tree   -26.7      \-        +10 margin  \
 tap-tree (route)       3c1134d   global rt.   -85.5      -2,634    1 end       0         \-      \-
 tap-tree (detailed)    3c1134d   det. route   -148.6     -22,307   -4.0        \-        0       \-
 tap-tree (ECO 1)       fd79915   ECO          -51.2      -4,455.9  +9.6        \-        0       \-
+tap-tree (ECO 2)       8df3f01   ECO          killed     \-        \-          \-        9 left  \-
 =====================  ========  ===========  =========  ========  ==========  ========  ======  ==========================

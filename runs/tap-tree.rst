@@ -116,6 +116,46 @@ The worst path runs from the weight select copy ``u_seq.g_select[5]`` to
 lane 5 through a net with 211.7 ps of slew at its load. The ECO rounds
 repair on the extracted wires.
 
+ECO rounds
+==========
+
+The first round gave the nets that its repair made or changed a placement
+estimate, where the rounds of release 1.0 timed them as bare pins. The
+following table compares what each round predicted after its repair with
+what its own extraction read after routing. The flow's figures time
+``scan_en`` as a free input, so its worst setup endpoints are the scan
+enable pins of the lane registers, which sign-off's ``func`` mode holds at
+0.
+
+=====  ====================  ======================  ====================
+Round  Predicted setup/hold  Extracted setup/hold    Setup, scan_en at 0
+=====  ====================  ======================  ====================
+1      +4.6 / +10.1 ps       -51.2 / +9.6 ps         -18.6 ps, 34 ends
+2      -9.9 / +10.0 ps       not made                not made
+=====  ====================  ======================  ====================
+
+The estimates did not remove the loss of the reroute, since round 1 lost
+56 ps of setup on the flow's own figure, and with them round 2 stopped in
+``repair_design`` (EST-0104, inconsistent parasitics state). They were
+taken out again. With ``scan_en`` held at 0, the worst path after round 1
+runs from the weight select copy ``u_seq.g_select[5].u_copy`` (clock at
+297.1 ps) to lane 5 (clock at 242.2 ps), through a wire buffer that reads
+125.9 ps. The skew between the main area south-west and lane 5 costs 55 ps
+on that path.
+
+The second round repaired 101 cells and routed 43,155 nets again. Its
+detailed route stood at 9 violations in its sixth iteration when the
+kernel killed it for memory (27.1 GB resident), because a CI run had been
+started on the same machine beside it. The Vt stage, the final stage, the
+sign-off run and the clock check on the sign-off parasitics of this tree
+have therefore not been made.
+
+.. code-block:: text
+
+   eco: repair setup WNS    -9.9 ps TNS     -24.8 ps, hold WNS    10.0 ps TNS       0.0 ps, 0 slew and 0 capacitance misses
+   eco: 101 new or resized cells, 43155 nets routed again
+   Out of memory: Killed process 12830 (openroad.bin) total-vm:27983012kB, anon-rss:27117912kB
+
 Weaknesses
 ==========
 
@@ -123,3 +163,14 @@ Weaknesses
   the flow's 1.0 tree 60 ps above its extraction.
 - The core net and the branch nets carry no routing rule.
 - The ECO rounds route the clock nets again (runs/trial-eco-reroute.rst).
+  On this tree the first round moved the clock figures by at most 1 ps.
+- ``flow/clock_split.tcl`` added no buffer in either round and still runs.
+- The run is not one clean-checkout ``make signoff`` of one commit, and it
+  stopped in the second ECO round.
+
+Picture
+=======
+
+runs/tap-tree.png is the database of the first ECO round. Tap buffers are
+drawn in the second highlight colour, and the clock wires over the placed
+cells, with the east feed crossing the compressor banks on M6 at y 118.

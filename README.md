@@ -44,9 +44,12 @@ the record.
 | Global route, estimates | 332 / 54 ps | 260 / 60 ps | -85.5 ps |
 | Detailed route, extracted | 307 / 52 ps | 240 / 56 ps | -148.6 ps |
 | ECO round 1, extracted | 307 / 53 ps | 240 / 56 ps | -51.2 ps (-18.6 ps with scan_en at 0) |
-The release run, one `make signoff` from a clean checkout of one commit
-with rebuilt views, has not been made, so release 1.1 is not signed off
-either. The release 1.0 figures in the table below still stand for the
+The second ECO round was killed for memory in its detailed route (a CI
+run had been started beside it), so the Vt stage, the final stage and the
+clock check on sign-off parasitics of the tap tree have not been made. The
+release run, one `make signoff` from a clean checkout of one commit with
+rebuilt views, has not been made either, so release 1.1 is not signed off.
+runs/tap-tree.png shows the tap tree after the first ECO round. The release 1.0 figures in the table below still stand for the
 landed views.
 
 The RTL is frozen (commit a38f684) and the outline at 308.016 x 192.510 um.
