@@ -96,11 +96,11 @@ route: grt
 	$(call run_stage,route,,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(DONT_USE),5_route.odb,5_,Final report)
 
 eco: route
-	$(call run_stage,eco,flow/eco.tcl flow/clock_split.tcl flow/slew_split.tcl $(FUNC_SDC),route,ECO_ROUND=1 RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run,$(DONT_USE),5_4_eco.odb,5_4_eco.,)
+	$(call run_stage,eco,flow/eco.tcl flow/slew_split.tcl $(FUNC_SDC),route,ECO_ROUND=1 RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run,$(DONT_USE),5_4_eco.odb,5_4_eco.,)
 	$(call round_clock,5_4_eco)
 
 eco2: eco
-	$(call run_stage,eco2,flow/eco.tcl flow/clock_split.tcl flow/slew_split.tcl $(FUNC_SDC),eco,ECO_ROUND=2 RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 run,$(DONT_USE),5_4_eco2.odb,5_4_eco2,)
+	$(call run_stage,eco2,flow/eco.tcl flow/slew_split.tcl $(FUNC_SDC),eco,ECO_ROUND=2 RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 run,$(DONT_USE),5_4_eco2.odb,5_4_eco2,)
 	$(call round_clock,5_4_eco2)
 
 eco_vt: eco2

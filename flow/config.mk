@@ -121,19 +121,6 @@ export PRE_FINAL_REPORT_TCL = flow/final.tcl
 # Routed ECO
 # ----------------------------------------------------------------------------
 
-# Clock nets across an input bank column are split where their crossing
-# loads see more wire delay or slew than this, in ps (clock_split.tcl, run
-# by each round of eco.tcl). The first round takes only the tree builder's
-# nets over 40 ps of wire; the second also the clock gates' nets, and 25 ps
-# of wire or 60 ps of slew. A slew limit of 0 is no limit.
-export CLOCK_SPLIT_TCL     = flow/clock_split.tcl
-export CLOCK_SPLIT_DELAY_1 = 40
-export CLOCK_SPLIT_SLEW_1  = 0
-export CLOCK_SPLIT_GATES_1 = 0
-export CLOCK_SPLIT_DELAY_2 = 25
-export CLOCK_SPLIT_SLEW_2  = 60
-export CLOCK_SPLIT_GATES_2 = 1
-
 # Signal nets with a load pin over this slew, in ps, after repair_design in
 # each ECO round get a buffer half way along their routed wire
 # (slew_split.tcl). 260 ps leaves the 20% margin of repair_design under the

@@ -63,15 +63,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# ----------------------------------------------------------------------------
-# Clock nets across the input bank columns
-# ----------------------------------------------------------------------------
-
-# Timed on the extraction just made; the new buffers are legalized below
-# with the repair's cells, and every net is routed again. Until then the
-# split nets carry their old parasitics and the new ones none.
-source $::env(CLOCK_SPLIT_TCL)
-
 repair_design -slew_margin 20 -cap_margin 10
 
 # Nets that repair_design left over the slew limit get a buffer on their
@@ -82,12 +73,11 @@ foreach name $::slew_split_buffers {
     set_dont_touch [get_cells $name]
 }
 
-# Registers behind a split net are now clocked up to 150 ps earlier. Hold
-# repair had padded their inputs against the late clock: in a first try the
-# sample port's path into u_ibuf.antenna[2] carried 16 hold buffers and
-# missed setup by 183 ps once its register was clocked early. Hold buffers
-# on paths that now miss setup are taken out, and hold repair below puts
-# back what the new clock needs.
+# Hold buffers on paths that miss setup are taken out, and hold repair
+# below puts back what the routed clock needs. On the 1.0 tree, whose clock
+# nets were split across the input bank columns in these rounds, the sample
+# port's path into u_ibuf.antenna[2] carried 16 hold buffers and missed
+# setup by 183 ps once its register was clocked early.
 # OpenSTA gives instances and library cells no is_sequential property here.
 proc is_register {ref} {
     foreach pattern {DFF* SDF* DHL* DLL* ICG* ASYNC* fake*} {

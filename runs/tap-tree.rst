@@ -164,7 +164,11 @@ Weaknesses
 - The core net and the branch nets carry no routing rule.
 - The ECO rounds route the clock nets again (runs/trial-eco-reroute.rst).
   On this tree the first round moved the clock figures by at most 1 ps.
-- ``flow/clock_split.tcl`` added no buffer in either round and still runs.
+- ``flow/clock_split.tcl`` added no buffer in either round of this run
+  (``clock_split: 0 buffers added`` in both logs), because no tap and no
+  gate group spans a column. It is taken out of the rounds after this run
+  (the script stays in the history at commit 8df3f01), so the next run's
+  rounds differ from this one's by that step.
 - The run is not one clean-checkout ``make signoff`` of one commit, and it
   stopped in the second ECO round.
 

@@ -57,8 +57,7 @@ The flow clones every clock gate beside its registers, hangs the clones
 and the ungated registers on script-placed taps, lets the tree builder
 build below the taps only, routes the trunk nets on a double-spacing rule
 and buffers the scan ports. On the routed database it runs two ECO rounds (`flow/eco.tcl`):
-each splits the clock nets that cross an input bank column
-(`flow/clock_split.tcl`, which adds no buffer to the tap tree), buffers signal nets whose routed wire breaks the
+each buffers signal nets whose routed wire breaks the
 slew margin half way along that wire (`flow/slew_split.tcl`), takes out
 hold buffers that a late clock had needed, repairs on extracted parasitics
 and routes again. A last stage swaps cells between LVT and SLVT with no
@@ -164,6 +163,4 @@ work, in order:
   unchanged wires met 878,000 router violations (runs/trial-eco-reroute.rst).
   On the tap tree the reroute moved the clock figures by at most 1 ps, but
   it costs 30 to 56 ps of setup a round, which the placement estimates of
-  the new nets did not cure;
-- `flow/clock_split.tcl` added no buffer to the tap tree in either round and
-  is still run in each round.
+  the new nets did not cure.
