@@ -115,18 +115,18 @@ S5   The 273-PRB carrier does not fill 16      lesser    Every slice receives 18
      287.                                                indices above 272.
 T1   The tap tree reads 336.4 ps and 70.9 ps   serious   The east feed runs over the compressor    flow run of      open
      at SS on global routes, 13.6 ps and                 banks, off the full M6 of the gap at      runs/tap-tree
-     9.1 ps inside the limits, while the ECO             y 92. Still open: the core and branch
-     rounds route every clock net again and              nets carry no routing rule, the rounds
-     moved the 1.0 tree by 17 to 20 ps. A                cannot yet keep clock wires
-     17 ps move of the west macro trunk                  (runs/trial-eco-reroute.rst), and the
-     gives bank 1 353 ps and 88 ps of skew.              delays are set on estimates.
+     9.1 ps inside the limits, while the ECO             y 92, and from trial j the core and
+     rounds route every clock net again and              branch nets carry the trunk's rule.
+     moved the 1.0 tree by 17 to 20 ps. A                Open: the rounds cannot yet keep clock
+     17 ps move of the west macro trunk                  wires (runs/trial-eco-reroute.rst),
+     gives bank 1 353 ps and 88 ps of skew.              and the delays are set on estimates.
 T2   The ECO rounds report no clock figure,    lesser    Each round's clock arrivals are           ECO rounds of    fixed
      so a round that breaks the skew limit               reported at SS and FF on its last         runs/tap-tree
      goes on unseen until the final checks.              extraction.
-T3   Weight bank 1 reads 336.4 ps against its  lesser    One delay buffer more on the comp_mid     next tree run    open
+T3   Weight bank 1 reads 336.4 ps against its  lesser    One delay buffer more on the comp_mid     trial j of       fixed
      class limit of 335 ps, and the skew                 and main_e register taps, or 6 ps out of
-     70.9 ps against the 70 ps window of the             bank 1's leg.
-     budget (spec 6.2).
+     70.9 ps against the 70 ps window of the             bank 1's leg. Trial j reads 333 / 66 ps   runs/tap-tree
+     budget (spec 6.2).                                  at SS and 255 / 65 ps at FF.
 T4   The record that spec 6.2 cites for the    lesser    runs/tap-tree.rst holds the trials and    runs/tap-tree    fixed
      tap delays does not exist.                          the flow run.
 T5   The branch table gives 4 and 3 gate taps  lesser    Both tables corrected.                    specification    fixed

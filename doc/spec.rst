@@ -404,7 +404,8 @@ so their clock pins face the gap between the bank rows, where a north trunk
 runs west and east; the lower banks' pins face the south edge and hang on a
 south trunk. Every bank has its last repeater beside its pin, and bank 8, a
 few um from the ``clk`` pin, gets its depth from a chain of six repeaters.
-The root, trunk and macro trunk nets are routed with double spacing,
+The root, trunk, core, branch and macro trunk nets are routed with double
+spacing,
 because without a rule the north trunk routed about 110 ps slower than its
 estimate. ``ring_clk`` has a small tree of its own from its south pin and
 meets the same limits.

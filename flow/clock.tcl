@@ -257,8 +257,8 @@ set taps {
     main_nw     register  main       north       133  140  3
     main_n      register  main       north       184  140  3
     comp_east   register  comp_east  east        219  118  0
-    main_e      register  main       east        226  104  1
-    comp_mid    register  comp_mid   east        197  129  1
+    main_e      register  main       east        226  104  2
+    comp_mid    register  comp_mid   east        197  129  2
     main_se     register  main       east_south  204   75  3
 }
 

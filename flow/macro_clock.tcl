@@ -141,7 +141,8 @@ foreach entry $::macro_clock_pins {
 
 # Routed without a rule, the north trunk took about 110 ps more than its
 # estimate, one net reading 219 ps of slew at SS. The trunk nets get double
-# spacing. Every routing layer of the kit is RECTONLY, and double-width
+# spacing, and so do the core and branch nets of the tap tree. Every
+# routing layer of the kit is RECTONLY, and double-width
 # trunk wires left 78 such violations that detailed routing could not clear
 # in 12 iterations, while its memory grew to 46 GB.
 set block [ord::get_db_block]
@@ -149,7 +150,8 @@ if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
     create_ndr -name clock_trunk -spacing {*2}
 }
 foreach net [$block getNets] {
-    if {[string match clknet_macro_* [$net getName]] || [$net getName] in {clkbuf_root_net clkbuf_trunk_net}} {
+    if {[string match clknet_macro_* [$net getName]] || [string match clkbuf_branch_*_net [$net getName]]
+        || [$net getName] in {clkbuf_root_net clkbuf_trunk_net clkbuf_core_net}} {
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }

@@ -40,9 +40,14 @@ f      e, one delay buffer fewer on the south-east taps      395 / 157     325 /
 g      c, south-east branch, tap delays set, trunk of b      403 / 132     327 / 132
 h      g with the macro trunk unchanged                      336 / 71      264 / 69
 i      h without the west column repeater of bank 1          354 / 87      279 / 82
+j      h, one delay buffer more on the comp_mid and main_e   333 / 66      255 / 65
+       register taps, core and branch nets on the trunk's
+       double-spacing rule
 =====  ====================================================  ============  ============
 
-Trial h is the flow's tree.
+Trial h is the tree of the flow run below. Trial j, made after it on the
+review's findings T1 and T3, is the flow's tree from the commit that
+records it on, and has not been routed.
 
 Causes
 ======
@@ -161,7 +166,8 @@ Weaknesses
 
 - The delay buffer counts were set on global-route estimates, which read
   the flow's 1.0 tree 60 ps above its extraction.
-- The core net and the branch nets carry no routing rule.
+- The core net and the branch nets of the flow run carried no routing rule
+  (trial j gives them the trunk's rule).
 - The ECO rounds route the clock nets again (runs/trial-eco-reroute.rst).
   On this tree the first round moved the clock figures by at most 1 ps.
 - ``flow/clock_split.tcl`` added no buffer in either round of this run

@@ -156,9 +156,11 @@ work, in order:
 - the release run of 1.1: one `make signoff` from a clean checkout of one
   commit with build/ empty, the views rebuilt and committed before it, and
   `signoff run --record` and `--release` at that commit;
-- the review findings T1 and T3 (doc/design_review.rst): the core and
-  branch nets of the tree carry no routing rule, and the tap delays were
-  set on global-route estimates;
+- the review finding T1 (doc/design_review.rst): the tap delays are set on
+  global-route estimates. The flow's tree now has one delay buffer more on
+  two register taps and the trunk's rule on its core and branch nets
+  (trial j, 333 / 66 ps at SS and 255 / 65 ps at FF on global routes); it
+  has not been routed;
 - each ECO round still routes every signal net again. A round that kept the
   unchanged wires met 878,000 router violations (runs/trial-eco-reroute.rst).
   On the tap tree the reroute moved the clock figures by at most 1 ps, but
