@@ -233,17 +233,25 @@ set branches {
 # (about 17 ps each at SS) stand in for the gate delay ahead of gated
 # registers and even out the branches. Their counts were set on
 # global-route estimates of the whole tree (runs/tap-tree.rst).
+#
+# The gate taps main_nw and main_se carry one delay buffer more than the
+# balance asks for (useful skew). Their registers capture the lane operand
+# paths from the weight select copies, whose gates hang on main_sw_n: at
+# global route of the tree without it, their worst capture slack at SS was
+# -41.1 and -92.1 ps and their worst launch slack +27.4 and +45.3 ps, and
+# with it the global-route setup moved from -92.1 to -2.0 ps
+# (runs/tap-tree.rst, trial k).
 set taps {
     west        gate      west       west         89  110  0
     channel     gate      channel    channel     112  102  0
     main_sw_s   gate      main       south       145   52  1
     main_sw_n   gate      main       south       143   79  0
-    main_nw     gate      main       north       141  125  1
+    main_nw     gate      main       north       141  125  2
     main_c      gate      main       north       166  106  1
     main_n      gate      main       north       169  128  1
     comp_mid    gate      comp_mid   east        196  120  0
     comp_east   gate      comp_east  east        218  121  0
-    main_se     gate      main       east_south  203   89  1
+    main_se     gate      main       east_south  203   89  2
     far_east    gate      main       far         295   98  0
     west_gap    register  west       west         78   97  1
     west_b      register  west       west         87   92  1
