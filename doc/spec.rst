@@ -365,6 +365,15 @@ is therefore one gate delay behind its tap, and 0 to 4 delay buffers
 (about 17 ps each at SS) ahead of a register tap stand in for it and even
 out the branches.
 
+Two gate taps of the main area, ``main_nw`` and ``main_se``, carry one delay
+buffer more than the balance asks for (useful skew). Their registers capture
+the lane operand paths from the weight select copies of ``bfc_seq``, which
+the placer puts beside the sequencer, up to 77 um from the lane registers
+that they feed, and whose gates hang on the tap ``main_sw_n``. The later
+capture clock gives those paths the time of that wire; the registers of the
+two taps launch into paths with more slack than they give up. The figures
+are in runs/tap-tree.rst (trial k).
+
 Eight branch buffers (``BUFx24``) feed the taps. The following table gives
 their feeds. A feed never runs through the 14 um gap between weight bank 8
 and the compressor banks, where M6 is nearly full and an east feed at y 92

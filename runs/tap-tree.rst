@@ -43,11 +43,17 @@ i      h without the west column repeater of bank 1          354 / 87      279 /
 j      h, one delay buffer more on the comp_mid and main_e   333 / 66      255 / 65
        register taps, core and branch nets on the trunk's
        double-spacing rule
+k      j, one delay buffer more on the main_nw and main_se   332 / 60      260 / 66
+       gate taps (flow stages with repair, 4 threads)
 =====  ====================================================  ============  ============
 
 Trial h is the tree of the flow run below. Trial j, made after it on the
-review's findings T1 and T3, is the flow's tree from the commit that
-records it on, and has not been routed.
+review's findings T1 and T3, was the flow's tree at commit 131cd6f; its
+clean-checkout run was stopped in the first ECO round for trial k
+(runs/candidate-1.1.rst). Trial k, the flow's tree from commit 83a356b on,
+ran the flow's own tree and global-route stages (timing repair included)
+on 4 threads, where trials a to j ran the trial driver without repair;
+runs/candidate-1.1.rst gives its reason and its setup figures.
 
 Causes
 ======
