@@ -120,6 +120,9 @@ T1   The tap tree reads 336.4 ps and 70.9 ps   serious   The east feed runs over
      moved the 1.0 tree by 17 to 20 ps. A                Open: the rounds cannot yet keep clock
      17 ps move of the west macro trunk                  wires (runs/trial-eco-reroute.rst),
      gives bank 1 353 ps and 88 ps of skew.              and the delays are set on estimates.
+                                                         The run of 83a356b (runs/candidate-1.1)   runs/candidate-
+                                                         moved 2 to 3 ps in its rounds and read    1.1
+                                                         306 / 56 and 239 / 60 ps at sign-off.
 T2   The ECO rounds report no clock figure,    lesser    Each round's clock arrivals are           ECO rounds of    fixed
      so a round that breaks the skew limit               reported at SS and FF on its last         runs/tap-tree
      goes on unseen until the final checks.              extraction.

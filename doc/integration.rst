@@ -110,8 +110,12 @@ The chip takes the slice through the views that ``make views`` writes into
 ``build/views`` from the routed database. The LEF abstract and the three
 Liberty files are also committed under ``views/``, and sign-off holds them
 equal to the ones just built. Every figure of this section comes from the
-release run (runs/release.rst), a ``make signoff`` from a clean checkout,
-whose views are the committed ones of commit f1034f6.
+release run of 1.0 (runs/release.rst), a ``make signoff`` from a clean
+checkout, whose views were the committed ones of commit f1034f6, except the
+clock figures of section 6.6. The committed views are now those of the tap
+tree's run of commit 83a356b (runs/candidate-1.1.rst), committed as 36b15c3;
+the port figures of sections 6.4 and 6.5 have not been read again from
+them, and the release note of 1.1 will give them from its release run.
 
 6.1 Contents
 ------------
@@ -269,10 +273,12 @@ of 60 ps (``fakeram7_256x256``), 40 ps (``fakeregfile_128x64``) and 30 ps
 (``fakeram7_256x32``), which are estimates too, as are the insertion and
 skew that count them. That report counts from the ``clk`` port driven by the
 constraints' driving cell, as sign-off does, and the Liberty view from a
-sharp edge. On the release run's database (runs/clock_tree_ss.rpt and
-runs/clock_tree_ff.rpt) the insertion and skew of ``clk`` are 393 ps and
-143 ps at SS and 297 ps and 124 ps at FF, against the limits of 350 ps and
-80 ps, and those of ``ring_clk`` 73 ps and 7 ps at SS.
+sharp edge. On the sign-off parasitics of the tap tree's run of commit
+83a356b (runs/clock_tree_ss.rpt and runs/clock_tree_ff.rpt) the insertion
+and skew of ``clk`` are 306 ps and 56 ps at SS and 239 ps and 60 ps at FF,
+against the limits of 350 ps and 80 ps, and those of ``ring_clk`` 73 ps and
+7 ps at SS. Release 1.0's tree read 393 ps and 143 ps at SS and 297 ps and
+124 ps at FF.
 
 7. Pins and port budgets
 ========================
@@ -305,10 +311,12 @@ of section 6.6 are estimates, because the kit's SRAM views are abstract.
 9. Open items
 =============
 
-The slice is not signed off (release 1.0, commit fc2325e). The sign-off
-command passes, but the requirements also ask the project's own scripts to
-pass, and the project's clock check misses its limits: the clock
-insertion and skew. It reads 393 ps and 143 ps at SS and 297 ps and 124 ps at FF,
-against 350 ps and 80 ps at both corners. Setup and hold inside the slice
-pass at every corner with that skew. The release note of 1.0 lists the
-weaknesses.
+The slice is not signed off. Release 1.0 (commit fc2325e) passes the
+sign-off command but misses the project's clock check (393 / 143 ps at SS,
+297 / 124 ps at FF, against 350 / 80 ps); its release note lists the
+weaknesses. The tap tree of release 1.1 passes that check on the sign-off
+parasitics of the run of commit 83a356b (306 / 56 ps at SS, 239 / 60 ps at
+FF), whose sign-off run passed every group but the views' comparison, since
+the committed views were still 1.0's. Those views are now committed. The
+release run of 1.1, one ``make signoff`` from a clean checkout of the
+commit that holds them, has not been made.

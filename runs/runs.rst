@@ -18,7 +18,10 @@ clean-checkout run of release 1.0 (runs/release.rst), which read SIGNOFF
 PASS. A trial tree with script-placed taps (runs/trial-tap-tree.rst) was
 judged on global-route estimates only and has no row. The tap-tree rows are
 the flow run of release 1.1's tree (runs/tap-tree.rst) in the working build
-folder; their setup figures time ``scan_en`` as a free input. A star marks the run of 3b7f9b7 whose trunk
+folder; their setup figures time ``scan_en`` as a free input. The cand.
+rows are the clean-checkout runs of runs/candidate-1.1.rst: j stopped in
+its first ECO round, k ran to sign-off (SIGNOFF FAIL on the views'
+comparison alone, every other group passing). A star marks the run of 3b7f9b7 whose trunk
 nets were given the double-spacing rule by hand before detailed routing.
 The detailed-route and ECO rows are the ECO stage's OpenRCX figures; the
 ECO row's DRC count is the router's, before the dropped patches.
@@ -62,4 +65,14 @@ tap-tree (route)       3c1134d   global rt.   -85.5      -2,634    1 end       0
 tap-tree (detailed)    3c1134d   det. route   -148.6     -22,307   -4.0        \-        0       \-
 tap-tree (ECO 1)       fd79915   ECO          -51.2      -4,455.9  +9.6        \-        0       \-
 tap-tree (ECO 2)       8df3f01   ECO          killed     \-        \-          \-        9 left  \-
+cand. j (tree)         131cd6f   clock tree   +1.4       \-        +10 margin  \-        \-      931 hold buffers
+cand. j (route)        131cd6f   global rt.   -92.1      -1,523    \-          0         \-      \-
+cand. j (detailed)     131cd6f   det. route   -91.6      -1,544    -0.2        \-        \-      stopped in ECO 1
+cand. k (tree)         83a356b   clock tree   +2.1       \-        +10 margin  \-        \-      940 hold buffers
+cand. k (route)        83a356b   global rt.   -2.0       -9.5      \-          0         \-      \-
+cand. k (detailed)     83a356b   det. route   -21.7      -203.7    -4.6        \-        0       \-
+cand. k (ECO 1)        83a356b   ECO          -28.3      -126.4    +8.1        \-        0       \-
+cand. k (ECO 2)        83a356b   ECO          -9.7       -16.3     +8.4        \-        0       \-
+cand. k (Vt swaps)     83a356b   Vt stage     +10.6      0         +8.4        \-        \-      \-
+cand. k (sign-off)     83a356b   GDS          +10.6      0         +8.4        0         0       5,527.4
 =====================  ========  ===========  =========  ========  ==========  ========  ======  ==========================

@@ -10,47 +10,49 @@ covers 18 PRBs per symbol with 8 lanes, and holds 19 SRAM macros: nine
 banks. A byte-wide register ring on its own 250 MHz clock carries the
 configuration and counters.
 
-![Routed slice](runs/release.png)
+![Routed slice](runs/candidate-1.1.png)
 
-The routed slice of release 1.0 (runs/release.rst, picture
-runs/release.png): weight banks in four columns at the west and east edges,
-their upper banks turned over, and one at the south centre; sample banks
-centre-west, compressor banks centre-east, logic in the centre. Clock
-buffers, clock gates and clock wires are drawn over the placed cells.
+The routed slice of the tap tree's run of commit 83a356b
+(runs/candidate-1.1.rst, picture runs/candidate-1.1.png): weight banks in
+four columns at the west and east edges, their upper banks turned over, and
+one at the south centre; sample banks centre-west, compressor banks
+centre-east, logic in the centre. Clock buffers, clock gates, branch and tap
+buffers and clock wires are drawn over the placed cells.
 
 ## Status
 
-Release 1.0 (commit fc2325e) is **not signed off**. The sign-off command
-passes: the whole `signoff run signoff/bfc_slice.toml --record` read
-SIGNOFF PASS (28 groups pass, runs/signoff.csv), and
-`signoff run ... --release` passed too. The requirements ("Verification
-and sign-off") count the design as signed off only when that run passes
-and the project's own scripts pass as well, and the project's clock check
-fails: the clock insertion and skew read 393 / 143 ps at SS and
-297 / 124 ps at FF against 350 / 80 ps. That item stands open in
-`signoff/pending` as a project row, and doc/release-1.0.rst lists it with
-the other open items and weaknesses.
+The slice is **not signed off**.
 
-Release 1.1 is in progress, and its one job is the clock tree. The flow
-now builds a tree whose branch buffers and taps are placed by script above
-the leaves, each tap on one side of the bank columns (`flow/clock.tcl`,
-spec 6.1 and 6.2). Its flow run (runs/tap-tree.rst, working build folder,
-not a clean checkout) meets the clock limits at every step measured so far.
-The figures below are from that run, with the commit of each stage given in
-the record.
+Release 1.0 (commit fc2325e) passes the sign-off command (SIGNOFF PASS, 28
+groups; `--release` passes) but misses the project's clock check, 393 / 143
+ps at SS and 297 / 124 ps at FF against 350 / 80 ps. The requirements
+("Verification and sign-off") count the design as signed off only when the
+sign-off run passes and the project's scripts pass as well.
+doc/release-1.0.rst lists that release's open items and weaknesses.
 
-| Step | Clock insertion / skew, SS | FF | Setup at SS, flow (scan_en free) |
-|---|---|---|---|
-| Global route, estimates | 332 / 54 ps | 260 / 60 ps | -85.5 ps |
-| Detailed route, extracted | 307 / 52 ps | 240 / 56 ps | -148.6 ps |
-| ECO round 1, extracted | 307 / 53 ps | 240 / 56 ps | -51.2 ps (-18.6 ps with scan_en at 0) |
-The second ECO round was killed for memory in its detailed route (a CI
-run had been started beside it), so the Vt stage, the final stage and the
-clock check on sign-off parasitics of the tap tree have not been made. The
-release run, one `make signoff` from a clean checkout of one commit with
-rebuilt views, has not been made either, so release 1.1 is not signed off.
-runs/tap-tree.png shows the tap tree after the first ECO round. The release 1.0 figures in the table below still stand for the
-landed views.
+Release 1.1 is in progress, and its one job is the clock tree. The flow now
+builds a tree whose branch buffers and taps are placed by script above the
+leaves, each tap on one side of the bank columns (`flow/clock.tcl`, spec
+6.1 and 6.2), with one delay buffer more on the gate taps `main_nw` and
+`main_se` (useful skew, commit 83a356b). Its run (runs/candidate-1.1.rst),
+`make signoff` in a fresh clone of 83a356b whose build folder was seeded up
+to placement from an earlier clean run with the same inputs, read:
+
+| Step | Clock insertion / skew, SS | FF | Setup at SS | Hold at FF |
+|---|---|---|---|---|
+| Global route, estimates | 332 / 60 ps | 260 / 66 ps | -2.0 ps (flow) | |
+| ECO round 2, extracted | 306 / 56 ps | 239 / 60 ps | -9.7 ps (flow) | +8.4 ps |
+| Sign-off (after the Vt stage) | 306 / 56 ps | 239 / 60 ps | +10.6 ps | +8.4 ps |
+
+Its sign-off run passed 27 groups and failed one, `rebuilt`, because the
+committed views were still release 1.0's; every project script passed, the
+clock check included. The views of that run are committed (36b15c3), and
+the whole `signoff run signoff/bfc_slice.toml --record` on that run's
+database at the views' commit is given in runs/candidate-1.1.rst. What is
+still open for 1.1 is the release run: one `make signoff` from a clean
+checkout of the views' commit with build/ empty, and `--record` and
+`--release` at that commit. Until it passes, 1.1 is not released and the
+slice is not signed off.
 
 The RTL is frozen (commit a38f684) and the outline at 308.016 x 192.510 um.
 The flow clones every clock gate beside its registers, hangs the clones
@@ -64,7 +66,9 @@ and routes again. A last stage swaps cells between LVT and SLVT with no
 wire changed (`flow/eco_vt.tcl`). `make views` writes the integration
 views.
 
-The targets table below gives release 1.0, from its release run (runs/release.rst): a fresh
+The targets table below gives the run of 83a356b (runs/candidate-1.1.rst)
+where it has the figure, and release 1.0 (runs/release.rst) elsewhere, as
+its Run column says. Release 1.0's release run was a fresh
 clone with an empty build folder, `make grt` at commit 2f82f51 and
 `make signoff` at commit 5c59544 (same inputs up to global routing), the
 rebuilt views committed as f1034f6, and the recorded and release sign-off
@@ -74,29 +78,29 @@ check step with `make -k`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Whole sign-off, both modes, SS/TT/FF | SIGNOFF PASS | SIGNOFF PASS, 28 groups; `--release` passes | release, cedaec1 | met |
-| Project scripts, clock check at SS and FF | insertion 350 ps, skew 80 ps | 393 / 143 ps SS, 297 / 124 ps FF | release sign-off | **missed**: not signed off |
+| Whole sign-off, both modes, SS/TT/FF | SIGNOFF PASS | 83a356b run: 27 groups pass, `rebuilt` fails (views of 1.0 committed); 1.0: SIGNOFF PASS, 28 groups, `--release` passes | 83a356b run; release, cedaec1 | **open** for 1.1: release run not made |
+| Project scripts, clock check at SS and FF | insertion 350 ps, skew 80 ps | 306 / 56 ps SS, 239 / 60 ps FF; every other script passes | 83a356b run | met on that run |
 | Cycles per symbol (bench) | at most 27,648 | 27,648 | release sign-off | met |
 | Bench runs | all pass | 16 of 16 bench items; gate-level 24 of 24 | release sign-off | met |
 | Mutants | 85% of 30, 70% of 20 | 90% and 80% | release sign-off | met |
 | Line and branch coverage | 90% | 100%, 100% | release sign-off | met |
 | Logic cells | about 50,000 (estimate) | 32,428 at 8 lanes (34,685 with buffers and ties) | release sign-off | 35% below, stated |
 | Outline | die ratio 1.6, at most 59,296.2 um2 | 308.016 x 192.510 um (59,296 um2) | release sign-off | met, frozen |
-| Setup at SS, routed | 0 ps | +10.4 ps | release sign-off | met |
-| Hold at TT / FF, routed | 0 ps | +3.4 ps (FF, worst corner) | release sign-off | met |
-| Clock insertion / skew, SS (sign-off parasitics) | 350 / 80 ps | 393 / 143 ps | release, own script | open |
-| Clock insertion / skew, FF (sign-off parasitics) | 350 / 80 ps | 297 / 124 ps | release, own script | skew open |
-| Port register skew, clock slew | sign-off's limits | 30.4 ps; 34.6 ps | release sign-off | met |
-| Signal slew | 0.32 ns | no pin over | release sign-off | met |
+| Setup at SS, routed | 0 ps | +10.6 ps | 83a356b run, sign-off | met |
+| Hold at TT / FF, routed | 0 ps | +8.4 ps (FF, worst corner) | 83a356b run, sign-off | met |
+| Clock insertion / skew, SS (sign-off parasitics) | 350 / 80 ps | 306 / 56 ps (1.0: 393 / 143 ps) | 83a356b run, own script | met |
+| Clock insertion / skew, FF (sign-off parasitics) | 350 / 80 ps | 239 / 60 ps (1.0: 297 / 124 ps) | 83a356b run, own script | met |
+| Port register skew, clock slew | sign-off's limits | clocks group passes (1.0: 30.4 ps; 34.6 ps) | 83a356b run, sign-off | met |
+| Signal slew | 0.32 ns | electrical group passes | 83a356b run, sign-off | met |
 | Scan port buffers | every port buffered | item passes | release sign-off | met |
-| Hold buffers | under 10% of cell area | 4.04% (3,077 cells) | release, own script | met |
-| SLVT share | at most 28% | 3.30% of cells | release, own script | met |
-| Scan shift, all 9 chains | passes | 9 chains shift on the final netlist; floorplan check passes | release, own script | met |
-| No control output unknown after reset | none | 0 of 9,720 samples | release, own script | met (RTL) |
-| Static IR drop (assumed bumps) | 3% per rail | 2.53% (VDD), 1.95% (VSS) at 164.43 mW | release sign-off | met |
-| DRC, LVS, routing rules | clean | deck, trace and router checks pass | release sign-off | met |
-| Equivalence to RTL | proved | equiv passes (scan_en at 0) | release sign-off | met |
-| Liberty abstract against the slice | within 2 ps | 918 arcs at SS and FF, largest 0.00 ps | release, make check-abstract | met |
+| Hold buffers | under 10% of cell area | 1.70% (1,289 cells) | 83a356b run, own script | met |
+| SLVT share | at most 28% | 3.01% of cells | 83a356b run, own script | met |
+| Scan shift, all 9 chains | passes | 9 chains shift on the final netlist; floorplan check passes (logic and macros 57.74% placed) | 83a356b run, own script | met |
+| No control output unknown after reset | none | 0 of 9,720 samples | 83a356b run, own script | met (RTL) |
+| Static IR drop (assumed bumps) | 3% per rail | ir group passes at 165.84 mW (1.0: 2.53% VDD, 1.95% VSS at 164.43 mW) | 83a356b run, sign-off | met |
+| DRC, LVS, routing rules | clean | deck, trace and router checks pass | 83a356b run, sign-off | met |
+| Equivalence to RTL | proved | equiv passes (scan_en at 0) | 83a356b run, sign-off | met |
+| Liberty abstract against the slice | within 2 ps | 918 arcs at SS and FF, largest 0.00 ps | 83a356b run, make check-abstract | met |
 
 ## Layout of the repository
 
@@ -149,20 +153,24 @@ the content of their inputs changes.
 
 ## Open items
 
-`signoff/pending` holds no row of the sign-off command. Its rows are the
-project's own clock check of release 1.0, with figure and cause. The open
-work, in order:
+`signoff/pending` holds no row: the sign-off command had no open item on
+the run of 83a356b beyond the views' comparison, now committed, and the
+project's clock check passes there. The open work, in order:
 
-- the release run of 1.1: one `make signoff` from a clean checkout of one
-  commit with build/ empty, the views rebuilt and committed before it, and
-  `signoff run --record` and `--release` at that commit;
+- the release run of 1.1: one `make signoff` from a clean checkout of the
+  views' commit with build/ empty, and `signoff run --record` and
+  `--release` at that commit; then the release note of 1.1 with that run's
+  figures, and the port figures of doc/integration.rst sections 6.4 and 6.5
+  read again from its views;
 - the review finding T1 (doc/design_review.rst): the tap delays are set on
-  global-route estimates. The flow's tree now has one delay buffer more on
-  two register taps and the trunk's rule on its core and branch nets
-  (trial j, 333 / 66 ps at SS and 255 / 65 ps at FF on global routes); it
-  has not been routed;
+  global-route estimates. On the run of 83a356b the extraction read 21 to
+  26 ps less insertion than the estimate and 4 to 6 ps less skew, inside
+  the 10 ps that spec 6.2 keeps;
 - each ECO round still routes every signal net again. A round that kept the
   unchanged wires met 878,000 router violations (runs/trial-eco-reroute.rst).
-  On the tap tree the reroute moved the clock figures by at most 1 ps, but
-  it costs 30 to 56 ps of setup a round, which the placement estimates of
-  the new nets did not cure.
+  On the run of 83a356b the reroutes moved the clock figures by 2 to 3 ps
+  and gave back 34.4 and 14.7 ps of setup against each round's prediction,
+  which the second round and the Vt stage won back;
+- the weight select copies of `bfc_seq` are placed beside the sequencer and
+  not beside their lanes; the useful skew on two gate taps makes up for the
+  wire (runs/candidate-1.1.rst).
