@@ -160,7 +160,24 @@ cell area 5,527.4 um2. The committed views were those of release 1.0, so
 ``rebuilt`` failed as the release procedure expects of a first run; the
 views of this run are committed in 36b15c3.
 
-The project's checks in the same ``make signoff``:
+With the views committed (36b15c3), the clone was moved to that commit
+(``git pull``; the flow files are those of 83a356b) and one whole
+``signoff run signoff/bfc_slice.toml --record`` ran on the same build
+folder:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   figures: ... cell_area_um2=5527.4 wire_length_um=8.2612e+05 power_mw=165.84 period_ns=0.941 setup_slack_ns=0.010581 hold_slack_ns=0.008418 ...
+   SIGNOFF PASS bfc_slice: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Its report gives static IR drop 2.53% on VDD and 1.95% on VSS (3% limit),
+port register skew 18.1 ps at SS against 47.05 ps, clock slew 30.1 ps at
+TT against 60 ps, and the sign-off command's own clock skew figure 51.8
+ps. This run's ``runs/signoff.csv`` row was not committed: the release run
+will record its own.
+
+The project's checks in the ``make signoff`` of 83a356b:
 
 .. code-block:: text
 
