@@ -174,8 +174,11 @@ folder:
 Its report gives static IR drop 2.53% on VDD and 1.95% on VSS (3% limit),
 port register skew 18.1 ps at SS against 47.05 ps, clock slew 30.1 ps at
 TT against 60 ps, and the sign-off command's own clock skew figure 51.8
-ps. This run's ``runs/signoff.csv`` row was not committed: the release run
-will record its own.
+ps. A ``signoff run signoff/bfc_slice.toml --release`` after it, on the same
+folder, read ``SIGNOFF PASS bfc_slice: 29 passed; not applicable: lock,
+frozen, antenna, levels, faults``; its ``record`` group read the clone's
+``runs/signoff.csv`` as the recorded run had left it. That row was not
+committed: the release run will record its own.
 
 The project's checks in the ``make signoff`` of 83a356b:
 

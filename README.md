@@ -49,8 +49,9 @@ committed views were still release 1.0's; every project script passed, the
 clock check included. The views of that run are committed (36b15c3), and
 the whole `signoff run signoff/bfc_slice.toml --record` on that run's
 database, with the clone moved to the views' commit, read SIGNOFF PASS (28
-groups; runs/candidate-1.1.rst). It is not the release run, since the
-database was built before the views were committed. What is
+groups; runs/candidate-1.1.rst), and `--release` after it passed (29
+groups). It is not the release run, since the database was built before
+the views were committed. What is
 still open for 1.1 is the release run: one `make signoff` from a clean
 checkout of the views' commit with build/ empty, and `--record` and
 `--release` at that commit. Until it passes, 1.1 is not released and the
