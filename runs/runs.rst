@@ -16,7 +16,9 @@ same route with the two ECO rounds, clock splits and Vt stage of the
 commit that records it (runs/closure3.rst). The release rows are the
 clean-checkout run of release 1.0 (runs/release.rst), which read SIGNOFF
 PASS. A trial tree with script-placed taps (runs/trial-tap-tree.rst) was
-judged on global-route estimates only and has no row. The tap-tree rows are
+judged on global-route estimates only and has no row. Nor has runs/trial-eco-giveback.rst, which
+splits the ECO rounds' setup give-back by cause on the run of 83a356b
+without routing. The tap-tree rows are
 the flow run of release 1.1's tree (runs/tap-tree.rst) in the working build
 folder; their setup figures time ``scan_en`` as a free input. The cand.
 rows are the clean-checkout runs of runs/candidate-1.1.rst: j stopped in

@@ -173,7 +173,12 @@ project's clock check passes there. The open work, in order:
   unchanged wires met 878,000 router violations (runs/trial-eco-reroute.rst).
   On the run of 83a356b the reroutes moved the clock figures by 2 to 3 ps
   and gave back 34.4 and 14.7 ps of setup against each round's prediction,
-  which the second round and the Vt stage won back;
+  which the second round and the Vt stage won back. Split by cause on that
+  run's files (runs/trial-eco-giveback.rst), 26.8 and 13.2 ps of it are the
+  wires of the nets that each round changed or created, which the round
+  times on their pins alone, and 6.0 and -1.0 ps the reroute of the
+  untouched nets; timing the changed nets on an estimate of their wires is
+  not built;
 - the weight select copies of `bfc_seq` are placed beside the sequencer and
   not beside their lanes; the useful skew on two gate taps makes up for the
   wire (runs/candidate-1.1.rst).
