@@ -23,7 +23,9 @@ the flow run of release 1.1's tree (runs/tap-tree.rst) in the working build
 folder; their setup figures time ``scan_en`` as a free input. The cand.
 rows are the clean-checkout runs of runs/candidate-1.1.rst: j stopped in
 its first ECO round, k ran to sign-off (SIGNOFF FAIL on the views'
-comparison alone, every other group passing). A star marks the run of 3b7f9b7 whose trunk
+comparison alone, every other group passing). The rel. 1.1 rows are the release run of
+1.1 (runs/release-1.1.rst), one ``make signoff`` from a clean checkout of
+9c5f670, which read SIGNOFF PASS with every project script passing. A star marks the run of 3b7f9b7 whose trunk
 nets were given the double-spacing rule by hand before detailed routing.
 The detailed-route and ECO rows are the ECO stage's OpenRCX figures; the
 ECO row's DRC count is the router's, before the dropped patches.
@@ -77,4 +79,10 @@ cand. k (ECO 1)        83a356b   ECO          -28.3      -126.4    +8.1        \
 cand. k (ECO 2)        83a356b   ECO          -9.7       -16.3     +8.4        \-        0       \-
 cand. k (Vt swaps)     83a356b   Vt stage     +10.6      0         +8.4        \-        \-      \-
 cand. k (sign-off)     83a356b   GDS          +10.6      0         +8.4        0         0       5,527.4
+rel. 1.1 (route)       9c5f670   global rt.   -2.0       -9.5      \-          0         \-      \-
+rel. 1.1 (detailed)    9c5f670   det. route   -21.7      -203.7    -4.6        \-        0       \-
+rel. 1.1 (ECO 1)       9c5f670   ECO          -28.3      -126.4    +8.1        \-        0       \-
+rel. 1.1 (ECO 2)       9c5f670   ECO          -9.7       -16.3     +8.4        \-        0       \-
+rel. 1.1 (Vt swaps)    9c5f670   Vt stage     +10.6      0         +8.4        \-        \-      \-
+rel. 1.1 (sign-off)    9c5f670   GDS          +10.6      0         +8.4        0         0       5,527.4
 =====================  ========  ===========  =========  ========  ==========  ========  ======  ==========================
