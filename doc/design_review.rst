@@ -123,6 +123,8 @@ T1   The tap tree reads 336.4 ps and 70.9 ps   serious   The east feed runs over
                                                          The run of 83a356b (runs/candidate-1.1)   runs/candidate-
                                                          moved 2 to 3 ps in its rounds and read    1.1
                                                          306 / 56 and 239 / 60 ps at sign-off.
+                                                         The release run of 9c5f670 read the       runs/release-
+                                                         same (runs/release-1.1).                  1.1
 T2   The ECO rounds report no clock figure,    lesser    Each round's clock arrivals are           ECO rounds of    fixed
      so a round that breaks the skew limit               reported at SS and FF on its last         runs/tap-tree
      goes on unseen until the final checks.              extraction.

@@ -110,12 +110,10 @@ The chip takes the slice through the views that ``make views`` writes into
 ``build/views`` from the routed database. The LEF abstract and the three
 Liberty files are also committed under ``views/``, and sign-off holds them
 equal to the ones just built. Every figure of this section comes from the
-release run of 1.0 (runs/release.rst), a ``make signoff`` from a clean
-checkout, whose views were the committed ones of commit f1034f6, except the
-clock figures of section 6.6. The committed views are now those of the tap
-tree's run of commit 83a356b (runs/candidate-1.1.rst), committed as 36b15c3;
-the port figures of sections 6.4 and 6.5 have not been read again from
-them, and the release note of 1.1 will give them from its release run.
+release run of 1.1 (runs/release-1.1.rst), one ``make signoff`` from a
+clean checkout of commit 9c5f670, whose rebuilt views equal the committed
+ones (built by the run of commit 83a356b with the same flow files and
+committed as 36b15c3).
 
 6.1 Contents
 ------------
@@ -214,8 +212,8 @@ as the tool wrote them, without derate, as are the shortest and longest
 tree paths that the ``clk`` and ``ring_clk`` pins carry.
 
 A Liberty arc holds one table, so the view has no earliest clock-to-output.
-With the chip's early derate, its latest arrival reads up to 148.5 ps later
-than the slice's own earliest at SS and 107.9 ps at FF, both in the weight
+With the chip's early derate, its latest arrival reads up to 158.7 ps later
+than the slice's own earliest at SS and 111.8 ps at FF, both in the weight
 group. Hold on paths from the slice's outputs must therefore be checked
 against the earliest arrivals of section 6.5, not against the view.
 
@@ -234,12 +232,12 @@ corners (largest difference 0.00 ps). The following table gives the figures at S
 ======================================  ============  ======  ======  ======  ========
 Ports                                   Clock         Setup   Hold    Latest  Earliest
 ======================================  ============  ======  ======  ======  ========
-Samples (``smp_*``)                     ``clk``       168.4   235.2   645.5   447.0
-Weights (``wgt_*``)                     ``clk``       41.8    202.2   641.3   431.8
-Beams (``bm_*``)                        ``clk``       109.1   156.6   731.8   349.1
-Scan chains 0 to 7, ``scan_en``         ``clk``       304.1   199.9   587.6   364.5
-Ring (``ring_in*``, ``ring_out*``)      ``ring_clk``  299.2   13.1    369.1   145.1
-Scan chain 8                            ``ring_clk``  45.2    0.2     228.5   196.2
+Samples (``smp_*``)                     ``clk``       174.0   221.4   675.4   456.8
+Weights (``wgt_*``)                     ``clk``       42.2    192.8   647.1   424.1
+Beams (``bm_*``)                        ``clk``       106.2   133.8   715.3   332.4
+Scan chains 0 to 7, ``scan_en``         ``clk``       286.8   194.5   568.5   380.5
+Ring (``ring_in*``, ``ring_out*``)      ``ring_clk``  298.9   13.4    368.7   146.1
+Scan chain 8                            ``ring_clk``  51.0    -1.5    233.5   200.0
 ======================================  ============  ======  ======  ======  ========
 
 The following table gives the same figures at FF.
@@ -247,12 +245,12 @@ The following table gives the same figures at FF.
 ======================================  ============  ======  ======  ======  ========
 Ports                                   Clock         Setup   Hold    Latest  Earliest
 ======================================  ============  ======  ======  ======  ========
-Samples (``smp_*``)                     ``clk``       62.7    176.4   446.9   282.4
-Weights (``wgt_*``)                     ``clk``       3.3     163.9   447.0   279.7
-Beams (``bm_*``)                        ``clk``       36.4    136.5   502.8   229.9
-Scan chains 0 to 7, ``scan_en``         ``clk``       218.6   163.7   405.0   238.0
-Ring (``ring_in*``, ``ring_out*``)      ``ring_clk``  153.1   21.4    205.3   85.9
-Scan chain 8                            ``ring_clk``  14.2    15.2    132.1   114.3
+Samples (``smp_*``)                     ``clk``       59.4    170.5   455.5   292.0
+Weights (``wgt_*``)                     ``clk``       25.0    158.5   440.9   272.3
+Beams (``bm_*``)                        ``clk``       26.1    125.4   469.8   226.3
+Scan chains 0 to 7, ``scan_en``         ``clk``       207.8   155.8   375.9   247.5
+Ring (``ring_in*``, ``ring_out*``)      ``ring_clk``  153.2   21.8    205.3   86.5
+Scan chain 8                            ``ring_clk``  15.5    14.2    133.6   115.7
 ======================================  ============  ======  ======  ======  ========
 
 The hold figures of the ``clk`` ports are large because the slice's own
@@ -273,8 +271,8 @@ of 60 ps (``fakeram7_256x256``), 40 ps (``fakeregfile_128x64``) and 30 ps
 (``fakeram7_256x32``), which are estimates too, as are the insertion and
 skew that count them. That report counts from the ``clk`` port driven by the
 constraints' driving cell, as sign-off does, and the Liberty view from a
-sharp edge. On the sign-off parasitics of the tap tree's run of commit
-83a356b (runs/clock_tree_ss.rpt and runs/clock_tree_ff.rpt) the insertion
+sharp edge. On the sign-off parasitics of the release run of 1.1
+(runs/clock_tree_ss.rpt and runs/clock_tree_ff.rpt) the insertion
 and skew of ``clk`` are 306 ps and 56 ps at SS and 239 ps and 60 ps at FF,
 against the limits of 350 ps and 80 ps, and those of ``ring_clk`` 73 ps and
 7 ps at SS. Release 1.0's tree read 393 ps and 143 ps at SS and 297 ps and
@@ -299,24 +297,22 @@ arrival meets them (section 5).
 The chip grid lands on the slice's M8 and M9 straps, 2 um wide, one per
 rail every 6 um (bfc_slice specification, section 7). With one bump per
 rail every 50 um, each on a 16 um pad over the M9 straps, the static drop of
-the release run is 2.53% on VDD and 1.95% on VSS, against 3% per rail. The
+the release run of 1.1 is 2.53% on VDD and 1.95% on VSS, against 3% per rail. The
 slice takes the whole budget, since the bumps sit over it.
 
-The release run's power is 164.43 mW at TT on the bench's workload (a
+The release run of 1.1 gives 165.84 mW at TT on the bench's workload (a
 60.3 us run), of which 143.08 mW are the macros as the sign-off counts them
-from their abstract views and the specification's per-macro figures, 6.06
+from their abstract views and the specification's per-macro figures, 7.76
 mW the clock and 2.54 mW leakage. The macro figures and the macro latencies
 of section 6.6 are estimates, because the kit's SRAM views are abstract.
 
 9. Open items
 =============
 
-The slice is not signed off. Release 1.0 (commit fc2325e) passes the
-sign-off command but misses the project's clock check (393 / 143 ps at SS,
-297 / 124 ps at FF, against 350 / 80 ps); its release note lists the
-weaknesses. The tap tree of release 1.1 passes that check on the sign-off
-parasitics of the run of commit 83a356b (306 / 56 ps at SS, 239 / 60 ps at
-FF), whose sign-off run passed every group but the views' comparison, since
-the committed views were still 1.0's. Those views are now committed. The
-release run of 1.1, one ``make signoff`` from a clean checkout of the
-commit that holds them, has not been made.
+The slice is signed off at release 1.1, commit 9c5f670
+(doc/release-1.1.rst): one ``make signoff`` from a clean checkout passed
+the sign-off command and every project script, the clock check included
+(306 / 56 ps at SS, 239 / 60 ps at FF, against 350 / 80 ps). None of the
+specification's limits is open. Release 1.0 (commit fc2325e) missed the
+clock check and was not signed off. The weaknesses that stand are listed in
+the release note of 1.1, section 5.

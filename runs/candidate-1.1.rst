@@ -209,7 +209,8 @@ Weaknesses
 - This run is not the release run: its build folder was seeded up to
   placement from the stopped run, and its views were committed after it.
   The release run, a clean checkout of the views' commit with an empty
-  build folder, has not been made.
+  build folder, had not been made then; it was made later at 9c5f670
+  (runs/release-1.1.rst).
 - Trial k was one step read from the tap slack table; the tap delays of
   the other taps were not revisited.
 - The flow's ECO and Vt figures time ``scan_en`` as a free input; sign-off
