@@ -106,3 +106,70 @@ minutes against 14.5 and 19.3), since each still visits the whole die.
 The script therefore takes a file of such pins (``KEEP_ACCESS_FILE``) and
 destroys their nets' wires too; a driver reruns the round with each pin
 that DRT-1231 names added to the file.
+
+Second routed try
+=================
+
+The round again, with that pin's net in the file (the driver was a scratch
+copy of ``run_keep.sh`` with its folders written in), 8 threads, 21:46 to
+22:26 UTC:
+
+.. code-block:: text
+
+   eco_keep: 32 new or resized cells; 204 nets without a wire, 1 more wires destroyed (1 for pins without access), 43257 wires kept
+   [INFO DRT-0199]   Number of violations = 893.
+   [INFO DRT-0199]   Number of violations = 323.
+   [INFO DRT-0199]   Number of violations = 303.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 04:33:08, elapsed time = 00:36:07, memory = 27525.18 (MB), peak = 30169.79 (MB)
+   eco_keep: 111 of 668 clock nets changed their wires
+   eco: after  setup WNS    -3.0 ps TNS      -4.1 ps, hold WNS     9.4 ps TNS       0.0 ps, 0 slew and 0 capacitance misses
+
+``scripts/check_clock.tcl`` on the round's database and its own
+extraction:
+
+.. code-block:: text
+
+   check_clock: PASS  SS clk insertion 308 ps, skew 58 ps (3653 sinks); ring_clk insertion 74 ps, skew 7 ps (97 sinks), limits 350.0/80.0 ps
+   check_clock: PASS  FF clk insertion 241 ps, skew 62 ps (3653 sinks); ring_clk insertion 51 ps, skew 7 ps (97 sinks), limits 350.0/80.0 ps
+
+Against the flow's round 2 of the release run, which started from the same
+database with the same repair:
+
+=====================================  ========================  ========================
+Figure                                 Flow (every net routed)   Trial (wires kept)
+=====================================  ========================  ========================
+Nets routed again                      43,258                    205
+Router iterations, violations          14,521 to 0 in 6          893 to 0 in 5
+Detailed route                         48 min 56 s, 30.5 GB      36 min 7 s, 30.2 GB
+Setup after (predicted +5.0 ps)        -9.7 ps (TNS -16.3)       -3.0 ps (TNS -4.1)
+Hold after                             +8.4 ps                   +9.4 ps
+Clock, SS (round 1: 308 / 58 ps)       306 / 56 ps               308 / 58 ps
+Clock, FF (round 1: 241 / 63 ps)       239 / 60 ps               241 / 62 ps
+=====================================  ========================  ========================
+
+The kept round routed clean, gave back 8.0 ps of setup against its
+prediction where the full reroute gave back 14.7 ps, and left the clock
+figures within 1 ps of the round before it, where the full reroute moved
+them by 2 to 3 ps. It was not faster by much: its first two iterations
+still visit the whole die. 111 of the 668 clock nets did change their
+wires (compared shape by shape, from a dump of each database's clock
+wires), but only locally: summed over their segments, the trunk net
+``clkbuf_trunk_net`` has 209.4 against 209.5 um of wire,
+``clkbuf_root_net`` 51.3 against 51.5 um, and the largest change is
+1.8 um, on the leaf net of the ``west_c`` register tap (14.7 to 16.5 um). Those are the nets that
+the router ripped up around its violations; the trial does not fix them.
+
+Result
+======
+
+The cause of the earlier failure was the in-session extraction, not the
+kept wires. A round that extracts only in another session and keeps the
+untouched wires routes clean after one retry for a pin without access,
+keeps the clock within 1 ps and gives back about half the setup. The flow
+of release 1.1 does not use it: the trial ran once, as round 2 only, and
+needed a retry loop that the flow does not have. Taking it into the flow
+means a new release run. The trial database was not taken further (no Vt
+stage, no sign-off).

@@ -161,7 +161,12 @@ no row. The weaknesses that stand (doc/release-1.1.rst, section 5):
   their wires is not built. A round that kept the unchanged wires met
   878,000 router violations (runs/trial-eco-reroute.rst); its round had run
   extract_parasitics in the same session, which drops the router's 73,154
-  patches from every wire (runs/trial-eco-keep.rst);
+  patches from every wire. A trial round 2 that extracts only in another
+  session and keeps the untouched wires (runs/trial-eco-keep.rst) routed
+  clean after one retry for a pin without access (DRT-1231), read -3.0 ps
+  of setup where the flow's round read -9.7 ps, and left the clock at 308 /
+  58 ps (SS) and 241 / 62 ps (FF), within 1 ps of round 1; it is not in
+  the flow, which would need a new release run;
 - the weight select copies of `bfc_seq` are placed beside the sequencer and
   not beside their lanes; the useful skew on two gate taps makes up for the
   wire (runs/candidate-1.1.rst);
