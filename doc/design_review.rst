@@ -16,7 +16,11 @@ each finding comes with its failing case. Findings R1 to R16 come from that
 review, and a second review of the revised plan found S1 to S5. Each fix is
 now part of the specification or of *bfc_slice interface*. A review of the
 clock plan of release 1.1 (spec 6.1 and 6.2, the tap tree on global-route
-estimates of trial h in runs/tap-tree.rst) found T1 to T5.
+estimates of trial h in runs/tap-tree.rst) found T1 to T5. A review of
+change 1 (specification, section 11), given the requirements, the
+specification and *bfc_slice interface* with the change written in, found C1
+to C6. Their status is that of the bench of the changed design (the twelve
+runs, each followed by its case of the PRB count, such as ``ring_prb``).
 
 A finding is serious when its case changes what the slice does at its ports
 or misses a target, and lesser when it corrects the plan without such an
@@ -109,10 +113,10 @@ S3   After a clk reset in mid-traffic the      serious   No set is active after 
 S4   The outcome of a wgt_swap strobe in the   serious   The strobe acts on the state before the   swap             passes
      same cycle as a wgt_first beat was not              beat. The beat is held and goes to the
      defined.                                            new inactive set.
-S5   The 273-PRB carrier does not fill 16      lesser    Every slice receives 18 PRBs of samples   specification    stated
-     slices of 18 PRBs, and nothing said what            and weights, zeros above the carrier,
-     the last slice receives for PRBs 273 to             and the beam receiver discards PRB
-     287.                                                indices above 272.
+S5   The 273-PRB carrier does not fill 16      lesser    Release 1.1: every slice receives 18      workload         passes
+     slices of 18 PRBs, and nothing said what            PRBs, zeros above the carrier. Change 1   (workload_prb)
+     the last slice receives for PRBs 273 to             gives each slice its PRB count, so the
+     287.                                                last slice takes only 3 PRBs.
 T1   The tap tree reads 336.4 ps and 70.9 ps   serious   The east feed runs over the compressor    flow run of      open
      at SS on global routes, 13.6 ps and                 banks, off the full M6 of the gap at      runs/tap-tree
      9.1 ps inside the limits, while the ECO             y 92, and from trial j the core and
@@ -138,6 +142,35 @@ T5   The branch table gives 4 and 3 gate taps  lesser    Both tables corrected. 
      to north and south where the script has
      3 and 2, and 6.2 gives 790 ungated flops
      where the tree has 723.
+C1   A ring-only reset on the last slice       serious   The count in a bundle is applied only     rst_ring         passes
+     (offset 270, gain 4, PRB_COUNT 3) sends             once PRB_COUNT was written since the      (rst_ring_prb)
+     the reset count 18 with the first                   ring reset, so the core keeps framing
+     rewrite of OFFSET_HI or GAIN. A symbol              at 3. The gain and offset part is that
+     framed then takes 18 PRBs, and the                  of release 1.1 and is kept, so that the
+     sender's next smp_first at beat 576 is              slice behaves as 1.1 until PRB_COUNT is
+     a protocol error.                                   written (interface, section 7).
+C2   A count that reaches the core during      lesser    The new count applies from the first      ring             passes
+     the last PRB of a 3-PRB symbol, after               smp_first beat accepted after the core's  (ring_prb)
+     the next symbol's first beat was                    copy changes (interface, section 4.3).
+     accepted, gives that next symbol the new
+     count by one row of 4.3 and the old one
+     by section 5.
+C3   At a count of 1, a misplaced smp_first    serious   The swap passes to the symbol that the    swap             passes
+     discards the only PRB of the symbol that            error beat starts, and SYMBOLS counts a   (swap_prb),
+     carries an armed swap. Which set the                symbol when its first PRB starts          protocol
+     next symbol uses, and whether SYMBOLS               (interface, sections 4.1 and 8.2).        (protocol_prb)
+     counts the lost symbol, was undecided.
+C4   A 3-PRB symbol with a gap after PRB 0     lesser    Stated for release 1.1 and change 1: a    swap             passes
+     and a strobe outside the window in that             strobe outside the window can split a     (swap_prb)
+     gap is applied at once, so PRB 0 uses               symbol between the sets (interface,
+     the old set and PRBs 1 and 2 the new.               section 4.2).
+C5   Address 7 reads 0x12 where release 1.1    lesser    The claim is limited to the streams and   ring, rst_ring,  passes
+     read zero, and a write of 18 to it now              to ring addresses other than 7. The       rst_both
+     sends a configuration, so the slice is              expected reads of address 7 in three
+     not the same as 1.1 at the reset value.             cases of 1.1 change from 0x00 to 0x12.
+C6   The list of carriers whose last slice     lesser    The list reads 106, 133, 189, 217 and     specification    fixed
+     computed zeros names 162 PRBs, which                245 PRBs, whose last slices carry 16, 7,
+     fills nine slices, and leaves out 189.              9, 1 and 11 PRBs.
 ===  ========================================  ========  ========================================  ===============  =======
 
 2. Coverage
@@ -158,5 +191,5 @@ the case R10 warns of. In the closure run (runs/closure.rst) the macro pins
 arrive within their budget, 209 to 241 ps at SS, and the hold miss into
 the weight banks is gone, but the tree still reads 427 ps of insertion and
 189 ps of skew at SS (335 and 166 ps at FF), set by its branches west of
-the input banks, so R10 and R11 still miss. S5 changes nothing inside the slice, which always sees 18 PRBs, so
-it is stated in the interface specification and has no test of its own.
+the input banks, so R10 and R11 still miss. Release 1.1 fixed S5 in the
+interface specification alone. Change 1 gives it a register and tests.

@@ -9,10 +9,11 @@ bfc_slice interface
 The slice combines the 64 antenna samples of each resource element into 16
 beams. It takes samples from the FFT stage and weights from the weight engine,
 and sends block floating point beams to the beam receiver. A byte-wide register
-ring, clocked by ``ring_clk``, carries its configuration and counters. Every
-slice of the chip receives exactly 18 PRBs of samples per symbol and 18 PRBs of
-weights per set. The PRBs beyond the carrier (273 PRBs) are sent as zeros, and
-the beam receiver discards beams whose PRB index is above 272.
+ring, clocked by ``ring_clk``, carries its configuration and counters. Each
+slice receives up to 18 PRBs of samples per symbol, as many as its PRB_COUNT
+register gives, and always 18 PRBs of weights per set. The last slice of a
+carrier gets only the carrier's remaining PRBs (3 of a 273-PRB carrier), and
+is idle for the rest of the symbol.
 
 1. Ports
 ========
@@ -72,15 +73,19 @@ and Q in the high half.
 A sample beat carries antenna ``a`` and subcarriers ``4k`` to ``4k+3`` of one
 PRB. Subcarrier ``4k+j`` is in bits ``24j+23:24j``, with I in bits
 ``24j+11:24j`` and Q in bits ``24j+23:24j+12``. A PRB is 192 beats, in the
-order antenna 0 to 63, then ``k`` = 0 to 2 within each antenna. A symbol is 18
-PRBs (3,456 beats), PRB 0 first. ``smp_first`` is high on the first beat of a
-symbol and low on every other beat.
+order antenna 0 to 63, then ``k`` = 0 to 2 within each antenna. A symbol is
+``N`` PRBs (``192 N`` beats), local PRB 0 first, where ``N`` is the symbol's PRB
+count (section 5). At the reset value of PRB_COUNT a symbol is 18 PRBs (3,456
+beats). ``smp_first`` is high on the first beat of a symbol and low on every
+other beat.
 
 2.2 Weight beat
 ---------------
 
 A weight set is 4,608 beats in the order PRB (0 to 17), beam (0 to 15),
-antenna (0 to 63), with four antennas per beat. Beat ``n`` of a beam carries
+antenna (0 to 63), with four antennas per beat. A set always holds 18 PRBs,
+whatever the PRB count, and local PRB ``p`` of a symbol uses PRB ``p`` of the
+active set. Beat ``n`` of a beam carries
 antennas ``4n`` to ``4n+3``. Antenna ``4n+i`` is in bits ``16i+15:16i``, with
 I in bits ``16i+7:16i`` and Q in bits ``16i+15:16i+8``. ``wgt_first`` is high on
 the first beat of a set.
@@ -102,7 +107,7 @@ Bits           Content
 ``223:220``    Zero
 ``227:224``    Beam index (0 to 15)
 ``239:228``    Zero
-``248:240``    PRB index: (PRB offset + local PRB) modulo 512
+``248:240``    PRB index: (PRB offset + local PRB) modulo 512, local PRB 0 to ``N-1``
 ``255:249``    Zero
 =============  ==============================================================
 
@@ -150,6 +155,12 @@ swap is applied at once instead, so a slot without samples does not block the
 next set. When a swap is applied the sets exchange roles, and the new inactive
 set is empty.
 
+The symbol that an armed swap binds to carries it until its first PRB starts.
+If that symbol's first PRB is discarded by a protocol error (section 5), the
+symbol that the error beat starts carries the swap instead. This holds at
+every PRB count, and at a count of 1 a misplaced ``smp_first`` anywhere in the
+symbol leads to it.
+
 4.2 Swap window
 ---------------
 
@@ -158,7 +169,10 @@ last symbol has been accepted, and before the cycle in which the ``smp_first``
 beat of the slot's first symbol is accepted. The slot's first symbol then uses
 the new set. A strobe in the same cycle as that ``smp_first`` beat binds to the
 following symbol. A strobe outside the window is still acted on by the rules
-above, and its symbol may then use either set.
+above, and its symbol may then use either set. Where the sender leaves a gap
+between the PRBs of a symbol, so that the slice holds no beats and runs no PRB,
+such a strobe is applied at once, and the symbol's earlier PRBs use the old set
+and its later PRBs the new one.
 
 4.3 Requests that meet
 ----------------------
@@ -187,7 +201,21 @@ Ring write during a configuration       The crossing carries the value before th
 crossing                                write, and a second crossing follows with
                                         the new value.
 Ring write near a symbol start          The symbol uses either the old or the new
-                                        configuration, never a mixture.
+                                        gain shift and offset, never a mixture.
+PRB_COUNT change during a symbol        The symbol keeps the count that it took
+                                        with its ``smp_first`` beat. The new
+                                        count applies from the first
+                                        ``smp_first`` beat accepted after the
+                                        core's copy changes. That beat can be
+                                        accepted while the symbol before it is
+                                        still computed, and it then keeps the old
+                                        count.
+New configuration between a symbol's    The symbol keeps the PRB count of its
+``smp_first`` beat and its first PRB    first beat and uses the new gain shift and
+start                                   offset, which are taken at its first PRB
+                                        start.
+PRB_COUNT write of 0 or 19 to 255       Ignored, as a write to a read-only
+                                        register. No configuration is sent.
 Reset during a transfer                 See section 7.
 ======================================  ==========================================
 
@@ -197,25 +225,61 @@ Reset during a transfer                 See section 7.
 After reset the slice has no active weight set. Until a set is active it
 accepts and discards every sample beat. Once a set is active, the first
 accepted ``smp_first`` beat frames a symbol, and the slice counts its beats.
+The symbol's PRB count ``N`` is the core's copy of PRB_COUNT in the cycle in
+which its ``smp_first`` beat is accepted, and it holds for every beat of the
+symbol. The symbol's positions are 0 to ``192 N - 1``, and the beat after its
+last position is the first position of the next symbol.
+
 While framed, a beat with ``smp_first`` at any position other than the first
 beat of a symbol is a protocol error: the PRB in progress is discarded, and the
-beat starts a new symbol. A beat at the first position of a symbol without
-``smp_first`` is also a protocol error. It is discarded, as is every later beat
-until the next ``smp_first``. Each protocol error increments the sample-error
-counter. Complete PRBs already held are always processed.
+beat starts a new symbol with the PRB count of its own cycle. A beat at the
+first position of a symbol without ``smp_first`` is also a protocol error. It
+is discarded, as is every later beat until the next ``smp_first``. Each
+protocol error increments the sample-error counter. Complete PRBs already held
+are always processed.
+
+The following table gives two cases in which the sender's symbol length
+differs from the slice's PRB count.
+
+=================================  ==============================================
+Case                               Outcome
+=================================  ==============================================
+Sender 18 PRBs, ``N`` = 3          PRBs 0 to 2 are processed. Beat 576 is a
+                                   protocol error, and beats 576 to 3,455 are
+                                   discarded. One error per symbol.
+Sender 3 PRBs, ``N`` = 18          PRBs 0 to 2 are processed. The next
+                                   ``smp_first`` beat, at position 576, is a
+                                   protocol error and starts the next symbol.
+                                   One error per symbol.
+=================================  ==============================================
 
 6. Throughput and timing
 ========================
 
 A PRB takes exactly 1,536 cycles of the combiner. The slice starts a PRB when
 its 192 beats are held and the compressor bank that it will fill is empty,
-and it starts the next PRB in the cycle after the previous one ends. At full
-rate the first beam beats of two consecutive symbols are 27,648 cycles apart.
-The slice holds two PRBs of samples. It accepts one sample beat, one weight
-beat and sends one beam beat per cycle at most.
+and it starts the next PRB in the cycle after the previous one ends. A symbol
+of ``N`` PRBs sends ``16 N`` beam records. At full rate the first beam beats of
+two consecutive symbols are ``1,536 N`` cycles apart. The slice holds two PRBs
+of samples. It accepts one sample beat, one weight beat and sends one beam
+beat per cycle at most.
 
-The configuration (gain shift and PRB offset) in use is sampled when the first
-PRB of a symbol starts and holds for the whole symbol.
+The following table gives the symbol at a few PRB counts, against the symbol
+period of 37,946 cycles. After its last PRB the slice is idle, with its
+datapath clocks gated, until the next symbol's first PRB is held.
+
+=========  ============  ============  ===============  ========
+PRB count  Sample beats  Beam records  Cycles           Load
+=========  ============  ============  ===============  ========
+1          192           16            1,536            4.0%
+3          576           48            4,608            12.1%
+17         3,264         272           26,112           68.8%
+18         3,456         288           27,648           72.9%
+=========  ============  ============  ===============  ========
+
+The gain shift and PRB offset in use are sampled when the first PRB of a
+symbol starts and hold for the whole symbol. The PRB count is sampled with the
+symbol's ``smp_first`` beat (section 5).
 
 7. Resets
 =========
@@ -244,8 +308,9 @@ Reset                    Effect
 ``clk`` domain           ``smp_ready``, ``wgt_ready`` and ``bm_valid`` are low.
                          Held samples, results and beams are discarded. Both
                          weight sets become empty and no set is active. The
-                         counters and the core's copy of the configuration
-                         clear. After reset the core requests the ring's
+                         counters clear, and the core's copy of the
+                         configuration returns to the registers' reset
+                         values. After reset the core requests the ring's
                          current configuration and starts no PRB before it
                          arrives.
 ``ring_clk`` domain      ``ring_out_valid`` is low and the frame in progress is
@@ -261,9 +326,19 @@ domain reset needs the configuration from the ring domain, so ``ring_clk``
 must run and ``ring_rst_n`` must be released by then.
 
 After a ring-only reset the ring registers read their reset values while the
-core keeps its copy. The next GAIN write or committed OFFSET_HI write sends
-the whole configuration, so the ring master rewrites OFFSET_LO, OFFSET_HI and
-GAIN after a ring reset.
+core keeps its copy. The next GAIN write, committed OFFSET_HI write or accepted
+PRB_COUNT write sends the whole configuration, so the ring master rewrites
+OFFSET_LO, OFFSET_HI and GAIN after a ring reset. The PRB count is sent only
+once PRB_COUNT has been written after the ring reset: until then each
+configuration sent leaves the core's PRB count as it is, so a slice that runs
+short symbols keeps framing them. The ring master then rewrites PRB_COUNT too.
+Until GAIN and OFFSET_HI are both rewritten, a symbol can use the rewritten
+value of one of them with the reset value of the other.
+
+A symbol framed after a ``clk`` domain reset and before the requested
+configuration arrives takes the reset value of 18 PRBs. No set is active for
+at least 4,608 cycles after that reset, so this happens only while the ring
+domain is held in reset for longer.
 
 8. Register ring
 ================
@@ -309,12 +384,16 @@ Addr     Name            Access  Reset  Function
 1        OFFSET_HI       RW      0      Write commits bit 8 (data bit 0) with the
                                         staged low byte; read gives bit 8 in bit 0
 2        GAIN            RW      0      Gain shift ``g`` in bits 3:0
-3        SYMBOLS         RO      0      Symbols started
+3        SYMBOLS         RO      0      Symbols started, counted as each
+                                        symbol's first PRB starts
 4        SATURATED       RO      0      Saturated results
 5        DROPPED_SWAPS   RO      0      Dropped swap strobes
 6        SMP_ERRORS      RO      0      Sample-port protocol errors
-7 to 15  reserved        RO      0
+7        PRB_COUNT       RW      18     PRBs per symbol ``N``, 1 to 18, in bits
+                                        4:0. A write of 0 or 19 to 255 is ignored
+8 to 15  reserved        RO      0
 =======  ==============  ======  =====  =========================================
 
-A committed write to OFFSET_HI or a write to GAIN reaches the core's copy of the
-configuration within 48 ``ring_clk`` cycles of its data byte.
+A committed write to OFFSET_HI, a write to GAIN or an accepted write to
+PRB_COUNT sends the whole configuration (offset, gain shift and PRB count),
+which reaches the core's copy within 48 ``ring_clk`` cycles of its data byte.

@@ -27,17 +27,19 @@ The following table lists the design parameters. The interface assumes 8 lanes.
 Parameter            Value     At 4 lanes        Derivation
 ===================  ========  ================  ====================================
 ``LANES``            8         4                 Set from the first synthesis count
-``PRBS``             18        9                 PRBs per symbol per slice
+``PRBS``             18        9                 Most PRBs per symbol per slice
 Cycles per PRB       1,536     3,072             16 beams x 12 subcarriers x 64 / LANES
-Cycles per symbol    27,648    27,648            PRBS x cycles per PRB
+Cycles per symbol    27,648    27,648            PRBS x cycles per PRB, at most
 Cycles per period    37,946    37,946            35.71 us symbol period at 1.0625 GHz
 Load                 72.9%     72.9%             Cycles per symbol over cycles per period
 ===================  ========  ================  ====================================
 
 The symbol period is the mean of a 0.5 ms slot of 14 symbols. Sixteen slices
-of 18 PRBs give 288 PRBs, and the 15 PRBs above the carrier are filled with
-zeros. With 4 lanes a slice covers 9 PRBs and the chip needs 32 slices. The
-idle 27% of each symbol absorbs gaps on the three streams.
+of 18 PRBs give 288 PRBs. The ring register PRB_COUNT gives each slice its
+PRBs per symbol (1 to 18), so the last slice of a 273-PRB carrier takes 3
+PRBs and is idle for the rest of the symbol (change 1, section 11). With 4
+lanes a slice covers 9 PRBs and the chip needs 32 slices. The idle 27% of
+each full symbol absorbs gaps on the three streams.
 
 2. Clocks, resets and modes
 ===========================
@@ -67,7 +69,7 @@ reset are given in *bfc_slice interface*, section 7.
 
 Three crossings join the domains, and each is a 4-phase request and
 acknowledge handshake that restarts when either side is reset. The
-configuration bundle (gain shift and PRB offset) crosses from ``ring_clk`` to
+configuration bundle (gain shift, PRB offset and PRB count) crosses from ``ring_clk`` to
 ``clk``. The core's request for the current configuration after its own reset
 crosses the other way, and the four counter values are mirrored from ``clk``
 into ``ring_clk``.
@@ -174,13 +176,19 @@ configuration has arrived since the last ``clk`` reset, the PRB's 192 sample
 beats are held and the compressor bank that it will fill is empty. The next
 PRB starts in the cycle after the last cycle of the previous one, to hold
 exactly 1,536 cycles per PRB. At a symbol's first PRB the sequencer samples
-the configuration and applies an armed swap if the symbol's first beat carries
-the swap tag, which the input buffer sets as given in *bfc_slice interface*,
-section 4.1. The gain shift then travels with
-the valid bit to the round stage, and the PRB offset and local PRB index
-travel with the compressor bank to the packer. In this way a change never
-splits a PRB or a beam record. Clock gates hold every register group that is
-idle between PRBs.
+the gain shift and offset and applies an armed swap if the symbol's first beat
+carries the swap tag, which the input buffer sets as given in *bfc_slice
+interface*, section 4.1. The gain shift then travels with the valid bit to the
+round stage, and the PRB offset and local PRB index travel with the compressor
+bank to the packer. In this way a change never splits a PRB or a beam record.
+Clock gates hold every register group that is idle between PRBs.
+
+The PRB count is used only where a symbol is framed. The input buffer takes
+the core's copy with the symbol's first beat into a register of its own and
+numbers the symbol's PRBs 0 to ``N-1`` with it. The sequencer knows a
+symbol's first PRB by its local index 0, as before, and the packer sends the
+16 records of each PRB that it is given, so neither holds a count. A count
+that changes during a symbol therefore cannot split it between units.
 
 4. Memories
 ===========
@@ -620,3 +628,39 @@ SDC                    Constraints for ``func`` and ``shift``
 Pin order              The pin order file read by the floorplan
 Clock-tree report      Arrivals per macro clock pin and per lane group, SS and FF
 =====================  ===========================================================
+
+11. Changes
+===========
+
+11.1 Change 1: PRBs per symbol
+------------------------------
+
+Release 1.1 framed every symbol as 18 PRBs. The last slice of a carrier then
+computed zeros for the PRBs above the carrier, for the whole 27,648 cycles of
+a symbol, and sent 240 records of them per symbol on a 273-PRB carrier, which
+the receiver discarded (review finding S5). The same held for the last slice
+of the narrower carriers at 30 kHz whose PRBs are not a multiple of 18: 106,
+133, 189, 217 and 245 PRBs, whose last slices carry 16, 7, 9, 1 and 11 PRBs.
+Change 1 adds the ring register PRB_COUNT (address 7, reset value 18), so that
+the FFT stage sends a slice only its real PRBs and the slice stays idle and
+gated for the rest of the symbol.
+
+The following table lists what the change touches. While PRB_COUNT has never
+been written, the slice behaves as release 1.1 in every cycle on its three
+streams and on every ring address but 7, which release 1.1 read as zero.
+
+=====================  ============================================================
+Unit                   Change
+=====================  ============================================================
+``bfc_ring``           PRB_COUNT register, its read, its write check (1 to 18)
+                       and a flag of a write since the ring reset
+``bfc_cdc``            PRB count and its flag in the configuration bundle, in
+                       both domains
+``bfc_ibuf``           Symbol's PRB count taken with its first beat, PRB wrap at it
+*bfc_slice interface*  Sections 2.1, 2.2, 2.3, 4.3, 5, 6, 7 and 8.2
+=====================  ============================================================
+
+The change is made as an engineering change on the routed database of release
+1.1, without a new placement or clock tree. It adds 22 flops: 12 in the
+``ring_clk`` domain (the register, its flag and their held copies) and 10 in
+the ``clk`` domain (the core's copy and the input buffer's count).
