@@ -1,4 +1,4 @@
-eco/prb_count.patch  Change 1, PRBs per symbol: reference model
+eco/prb_count.patch  Change 1, PRBs per symbol: reference model and RTL
 Applied by make eco-src to a copy of the sources under build/eco/src.
 
 diff --git a/model/bfc_model.py b/model/bfc_model.py
@@ -1037,3 +1037,339 @@ index 9cad4fe..4709576 100644
      only = sys.argv[1:]
      for builder in builders:
          case = builder()
+diff --git a/rtl/bfc_cdc.sv b/rtl/bfc_cdc.sv
+index 5b47b96..f5a7929 100644
+--- a/rtl/bfc_cdc.sv
++++ b/rtl/bfc_cdc.sv
+@@ -10,9 +10,12 @@ module bfc_cdc (
+   output logic        cfg_valid,
+   output logic [8:0]  cfg_offset,
+   output logic [3:0]  cfg_gain,
++  output logic [4:0]  cfg_prb_count,
+   input  logic [31:0] counters,
+   input  logic [8:0]  ring_cfg_offset,
+   input  logic [3:0]  ring_cfg_gain,
++  input  logic [4:0]  ring_cfg_prb_count,
++  input  logic        ring_cfg_count_written,
+   input  logic        ring_cfg_changed,
+   output logic [31:0] ring_counters
+ );
+@@ -26,6 +29,8 @@ module bfc_cdc (
+   logic        cfg_start;
+   logic [8:0]  cfg_offset_held;
+   logic [3:0]  cfg_gain_held;
++  logic [4:0]  cfg_prb_count_held;
++  logic        cfg_count_written_held;
+ 
+   logic        cnt_req;
+   logic        cnt_req_ring;
+@@ -80,24 +85,32 @@ module bfc_cdc (
+   // Held while cfg_req is high
+   always_ff @(posedge ring_clk) begin
+     if (cfg_start) begin
+-      cfg_offset_held <= ring_cfg_offset;
+-      cfg_gain_held   <= ring_cfg_gain;
++      cfg_offset_held        <= ring_cfg_offset;
++      cfg_gain_held          <= ring_cfg_gain;
++      cfg_prb_count_held     <= ring_cfg_prb_count;
++      cfg_count_written_held <= ring_cfg_count_written;
+     end
+   end
+ 
+   // Core side receiver
++  // A bundle sent after a ring reset, before PRB_COUNT was written again,
++  // leaves the core's PRB count as it is.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      cfg_ack    <= 1'b0;
+-      cfg_valid  <= 1'b0;
+-      cfg_offset <= 9'd0;
+-      cfg_gain   <= 4'd0;
++      cfg_ack       <= 1'b0;
++      cfg_valid     <= 1'b0;
++      cfg_offset    <= 9'd0;
++      cfg_gain      <= 4'd0;
++      cfg_prb_count <= 5'd18;
+     end else begin
+       cfg_ack <= cfg_req_core;
+       if (cfg_req_core && !cfg_ack) begin
+         cfg_valid  <= 1'b1;
+         cfg_offset <= cfg_offset_held;
+         cfg_gain   <= cfg_gain_held;
++        if (cfg_count_written_held) begin
++          cfg_prb_count <= cfg_prb_count_held;
++        end
+       end
+     end
+   end
+diff --git a/rtl/bfc_ibuf.sv b/rtl/bfc_ibuf.sv
+index d8e3e47..670e9a0 100644
+--- a/rtl/bfc_ibuf.sv
++++ b/rtl/bfc_ibuf.sv
+@@ -12,6 +12,9 @@ module bfc_ibuf (
+   input  logic [95:0]  smp_data,
+   input  logic         smp_first,
+ 
++  // Configuration
++  input  logic [4:0]   cfg_prb_count,
++
+   // Weight sets
+   input  logic         set_valid,
+   input  logic         swap_armed,
+@@ -53,6 +56,7 @@ module bfc_ibuf (
+   logic        miss_first;
+   logic        error;
+   logic        tag_bind;
++  logic [4:0]  symbol_last;
+ 
+   // Without an active set nothing is held, so an armed swap is applied in
+   // this cycle and its set already counts as active.
+@@ -77,7 +81,7 @@ module bfc_ibuf (
+   assign step_prb_done = (antenna == 6'd63) & (quarter == 2'd2);
+   assign step_quarter  = (quarter == 2'd2) ? 2'd0 : quarter + 2'd1;
+   assign step_antenna  = (quarter == 2'd2) ? antenna + 6'd1 : antenna;
+-  assign step_prb      = ~step_prb_done ? prb : (prb == 5'd17) ? 5'd0 : prb + 5'd1;
++  assign step_prb      = ~step_prb_done ? prb : (prb == symbol_last) ? 5'd0 : prb + 5'd1;
+ 
+   // Next state
+   logic [1:0]  full_next;
+@@ -119,22 +123,29 @@ module bfc_ibuf (
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      ready      <= 1'b1;
+-      framed     <= 1'b0;
+-      prb        <= 5'd0;
+-      antenna    <= 6'd0;
+-      quarter    <= 2'd0;
+-      write_half <= 1'b0;
+-      full       <= 2'b00;
+-      fill_tag   <= 1'b0;
+-      bound      <= 1'b0;
+-      smp_tag    <= 2'b00;
+-      smp_empty  <= 1'b1;
+-      smp_error  <= 1'b0;
++      ready       <= 1'b1;
++      framed      <= 1'b0;
++      symbol_last <= 5'd17;
++      prb         <= 5'd0;
++      antenna     <= 6'd0;
++      quarter     <= 2'd0;
++      write_half  <= 1'b0;
++      full        <= 2'b00;
++      fill_tag    <= 1'b0;
++      bound       <= 1'b0;
++      smp_tag     <= 2'b00;
++      smp_empty   <= 1'b1;
++      smp_error   <= 1'b0;
+     end else begin
+       ready      <= ~full_next[write_half_next];
+       framed     <= framed_next;
+       prb        <= prb_next;
++
++      // The symbol's PRB count is taken with its first beat
++      if (take_first) begin
++        symbol_last <= cfg_prb_count - 5'd1;
++      end
++
+       antenna    <= antenna_next;
+       quarter    <= quarter_next;
+       write_half <= write_half_next;
+diff --git a/rtl/bfc_ring.sv b/rtl/bfc_ring.sv
+index 24bee07..5838c1c 100644
+--- a/rtl/bfc_ring.sv
++++ b/rtl/bfc_ring.sv
+@@ -13,6 +13,8 @@ module bfc_ring (
+   output logic        ring_out_first,
+   output logic [8:0]  cfg_offset,
+   output logic [3:0]  cfg_gain,
++  output logic [4:0]  cfg_prb_count,
++  output logic        cfg_count_written,
+   output logic        cfg_changed,
+   input  logic [31:0] counters
+ );
+@@ -28,6 +30,9 @@ module bfc_ring (
+   localparam logic [3:0] ADDR_SATURATED    = 4'd4;
+   localparam logic [3:0] ADDR_DROPPED      = 4'd5;
+   localparam logic [3:0] ADDR_SMP_ERRORS   = 4'd6;
++  localparam logic [3:0] ADDR_PRB_COUNT    = 4'd7;
++
++  localparam logic [4:0] PRBS = 5'd18;
+ 
+   logic [1:0] position;
+   logic       hop_zero;
+@@ -42,6 +47,7 @@ module bfc_ring (
+   logic       byte_data;
+   logic       command_access;
+   logic       write_strobe;
++  logic       count_accept;
+ 
+   // ---------------------------------------------------------------------------
+   // Framing
+@@ -131,21 +137,27 @@ module bfc_ring (
+       ADDR_SATURATED  : read_value = counters[15:8];
+       ADDR_DROPPED    : read_value = counters[23:16];
+       ADDR_SMP_ERRORS : read_value = counters[31:24];
++      ADDR_PRB_COUNT  : read_value = {3'd0, cfg_prb_count};
+       default         : read_value = 8'd0;
+     endcase
+   end
+ 
+   assign write_strobe = byte_data & access & write;
+ 
++  // A PRB count outside 1 to 18 is ignored and sends nothing
++  assign count_accept = write_strobe & (address == ADDR_PRB_COUNT) & (ring_in != 8'd0) & (ring_in <= {3'd0, PRBS});
++
+   // cfg_changed rises with the new register value
+   always_ff @(posedge ring_clk) begin
+     if (!ring_rst_n) begin
+-      offset_staged <= 8'd0;
+-      cfg_offset    <= 9'd0;
+-      cfg_gain      <= 4'd0;
+-      cfg_changed   <= 1'b0;
++      offset_staged     <= 8'd0;
++      cfg_offset        <= 9'd0;
++      cfg_gain          <= 4'd0;
++      cfg_prb_count     <= PRBS;
++      cfg_count_written <= 1'b0;
++      cfg_changed       <= 1'b0;
+     end else begin
+-      cfg_changed <= write_strobe & (address == ADDR_OFFSET_HI || address == ADDR_GAIN);
++      cfg_changed <= (write_strobe & (address == ADDR_OFFSET_HI || address == ADDR_GAIN)) | count_accept;
+       if (write_strobe && address == ADDR_OFFSET_LO) begin
+         offset_staged <= ring_in;
+       end
+@@ -155,6 +167,10 @@ module bfc_ring (
+       if (write_strobe && address == ADDR_GAIN) begin
+         cfg_gain <= ring_in[3:0];
+       end
++      if (count_accept) begin
++        cfg_prb_count     <= ring_in[4:0];
++        cfg_count_written <= 1'b1;
++      end
+     end
+   end
+ 
+diff --git a/rtl/bfc_slice.sv b/rtl/bfc_slice.sv
+index 0b0fd3d..ecf5ee9 100644
+--- a/rtl/bfc_slice.sv
++++ b/rtl/bfc_slice.sv
+@@ -107,28 +107,30 @@ module bfc_slice #(
+   logic               cfg_valid;
+   logic [8:0]         cfg_offset;
+   logic [3:0]         cfg_gain;
++  logic [4:0]         cfg_prb_count;
+   logic [31:0]        counters;
+ 
+   bfc_ibuf u_ibuf (
+-    .clk         (clk),
+-    .rst_n       (core_rst_n),
+-    .smp_valid   (smp_valid),
+-    .smp_ready   (smp_ready),
+-    .smp_data    (smp_data),
+-    .smp_first   (smp_first),
+-    .set_valid   (set_valid),
+-    .swap_armed  (swap_armed),
+-    .swap_apply  (swap_apply),
+-    .smp_full    (smp_full),
+-    .smp_prb     (smp_prb),
+-    .smp_tag     (smp_tag),
+-    .smp_empty   (smp_empty),
+-    .smp_error   (smp_error),
+-    .smp_release (smp_release),
+-    .smp_rd      (smp_rd),
+-    .smp_index   (smp_index),
+-    .smp_rot     (smp_rot),
+-    .op_smp_word (op_smp_word)
++    .clk           (clk),
++    .rst_n         (core_rst_n),
++    .smp_valid     (smp_valid),
++    .smp_ready     (smp_ready),
++    .smp_data      (smp_data),
++    .smp_first     (smp_first),
++    .cfg_prb_count (cfg_prb_count),
++    .set_valid     (set_valid),
++    .swap_armed    (swap_armed),
++    .swap_apply    (swap_apply),
++    .smp_full      (smp_full),
++    .smp_prb       (smp_prb),
++    .smp_tag       (smp_tag),
++    .smp_empty     (smp_empty),
++    .smp_error     (smp_error),
++    .smp_release   (smp_release),
++    .smp_rd        (smp_rd),
++    .smp_index     (smp_index),
++    .smp_rot       (smp_rot),
++    .op_smp_word   (op_smp_word)
+   );
+ 
+   bfc_wstore u_wstore (
+@@ -294,37 +296,44 @@ module bfc_slice #(
+ 
+   logic [8:0]  ring_cfg_offset;
+   logic [3:0]  ring_cfg_gain;
++  logic [4:0]  ring_cfg_prb_count;
++  logic        ring_cfg_count_written;
+   logic        ring_cfg_changed;
+   logic [31:0] ring_counters;
+ 
+   bfc_ring u_ring (
+-    .ring_clk       (ring_clk),
+-    .ring_rst_n     (ring_core_rst_n),
+-    .ring_in        (ring_in),
+-    .ring_in_valid  (ring_in_valid),
+-    .ring_in_first  (ring_in_first),
+-    .ring_out       (ring_out),
+-    .ring_out_valid (ring_out_valid),
+-    .ring_out_first (ring_out_first),
+-    .cfg_offset     (ring_cfg_offset),
+-    .cfg_gain       (ring_cfg_gain),
+-    .cfg_changed    (ring_cfg_changed),
+-    .counters       (ring_counters)
++    .ring_clk          (ring_clk),
++    .ring_rst_n        (ring_core_rst_n),
++    .ring_in           (ring_in),
++    .ring_in_valid     (ring_in_valid),
++    .ring_in_first     (ring_in_first),
++    .ring_out          (ring_out),
++    .ring_out_valid    (ring_out_valid),
++    .ring_out_first    (ring_out_first),
++    .cfg_offset        (ring_cfg_offset),
++    .cfg_gain          (ring_cfg_gain),
++    .cfg_prb_count     (ring_cfg_prb_count),
++    .cfg_count_written (ring_cfg_count_written),
++    .cfg_changed       (ring_cfg_changed),
++    .counters          (ring_counters)
+   );
+ 
+   bfc_cdc u_cdc (
+-    .clk              (clk),
+-    .rst_n            (core_rst_n),
+-    .ring_clk         (ring_clk),
+-    .ring_rst_n       (ring_core_rst_n),
+-    .cfg_valid        (cfg_valid),
+-    .cfg_offset       (cfg_offset),
+-    .cfg_gain         (cfg_gain),
+-    .counters         (counters),
+-    .ring_cfg_offset  (ring_cfg_offset),
+-    .ring_cfg_gain    (ring_cfg_gain),
+-    .ring_cfg_changed (ring_cfg_changed),
+-    .ring_counters    (ring_counters)
++    .clk                    (clk),
++    .rst_n                  (core_rst_n),
++    .ring_clk               (ring_clk),
++    .ring_rst_n             (ring_core_rst_n),
++    .cfg_valid              (cfg_valid),
++    .cfg_offset             (cfg_offset),
++    .cfg_gain               (cfg_gain),
++    .cfg_prb_count          (cfg_prb_count),
++    .counters               (counters),
++    .ring_cfg_offset        (ring_cfg_offset),
++    .ring_cfg_gain          (ring_cfg_gain),
++    .ring_cfg_prb_count     (ring_cfg_prb_count),
++    .ring_cfg_count_written (ring_cfg_count_written),
++    .ring_cfg_changed       (ring_cfg_changed),
++    .ring_counters          (ring_counters)
+   );
+ 
+ endmodule
