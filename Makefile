@@ -130,6 +130,9 @@ ci:
 	    MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 	$(MAKE) floorplan-selftest
 	$(MAKE) scan-shift scan-selftest
+	$(MAKE) eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
+	RTL_DIR=$(ECO_SRC)/rtl WORK_DIR=build/eco/checks/fourstate scripts/fourstate.sh
 
 # The floorplan check must fail on a database broken on purpose.
 .PHONY: floorplan-selftest
@@ -188,6 +191,7 @@ signoff: final
 
 include flow/checks.mk
 include flow/views.mk
+include flow/eco.mk
 
 # Weight-select slack per bank of a stage's database (make report-weight-select STAGE=3_place)
 .PHONY: report-weight-select

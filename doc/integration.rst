@@ -28,13 +28,30 @@ Slice  Offset  OFFSET_LO  OFFSET_HI  Slice  Offset  OFFSET_LO  OFFSET_HI
 7      126     0x7E       0          15     270     0x0E       1
 =====  ======  =========  =========  =====  ======  =========  =========
 
-Every slice receives exactly 18 PRBs of samples per symbol and 18 PRBs of
-weights per set, also beyond the carrier. For slice 15 the local PRBs 3 to 17
-(global 273 to 287) lie above the carrier. The FFT stage sends them as zero
-samples, and the weight engine sends 18 full PRBs of weights, preferably
-zeros. Zero samples give records with zero mantissas and exponent 0, which
-the slice still sends. The beam receiver discards every record whose PRB
-index is above 272.
+From release 1.2 each slice takes as many PRBs per symbol as its PRB_COUNT
+register gives (reset value 18), and always 18 PRBs of weights per set. The
+last slice of a carrier gets the carrier's remaining PRBs, and the slices
+after it get no samples. The following table gives the last slice and its
+PRB_COUNT for the 30 kHz carriers. Slices before the last keep 18.
+
+=========  =====  ==========  =========  ==========================
+Carrier    PRBs   Last slice  PRB_COUNT  Cycles per symbol, last
+=========  =====  ==========  =========  ==========================
+40 MHz     106    5           16         24,576
+50 MHz     133    7           7          10,752
+60 MHz     162    8           18         27,648
+70 MHz     189    10          9          13,824
+80 MHz     217    12          1          1,536
+90 MHz     245    13          11         16,896
+100 MHz    273    15          3          4,608
+=========  =====  ==========  =========  ==========================
+
+The FFT stage then sends the last slice symbols of ``192 N`` beats, and that
+slice sends ``16 N`` records per symbol and is idle and gated for the rest
+of it. With release 1.1, or while PRB_COUNT stays 18, every slice receives 18
+PRBs, and the PRBs above the carrier are sent as zero samples. Zero samples
+give records with zero mantissas and exponent 0, which the beam receiver
+discards by their PRB index above the carrier's last.
 
 2. Register ring
 ================
@@ -60,7 +77,7 @@ timed at chip level from the two timing abstracts, with the wire and the
 At power-up both resets are asserted while both clocks run, ``rst_n`` for at
 least 16 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk``
 cycles. After the ring is released the master writes OFFSET_LO, OFFSET_HI and
-GAIN in every slice. After its own reset the core waits for the ring's
+GAIN in every slice, and PRB_COUNT in the last slice of the carrier. After its own reset the core waits for the ring's
 configuration and starts no PRB before it arrives, so ``ring_clk`` must run
 and the ring must be out of reset. The weight engine then loads a full set
 and strobes ``wgt_swap``. With no samples held, the swap is applied at once
@@ -70,11 +87,14 @@ discarded.
 
 A reset of ``clk`` alone clears both weight sets, the counters and the
 samples held, so the same sequence follows it from the weight load on. A
-reset of ``ring_clk`` alone returns the ring registers to zero while the core
-keeps the configuration in use. Because the configuration crosses as one
-bundle, a later write of one register would carry the zeros of the others to
-the core. The master must therefore rewrite OFFSET_LO, OFFSET_HI and GAIN
-after every ring reset.
+reset of ``ring_clk`` alone returns the ring registers to their reset values
+while the core keeps the configuration in use. Because the configuration
+crosses as one bundle, a later write of one register would carry the reset
+values of the others to the core. The master must therefore rewrite
+OFFSET_LO, OFFSET_HI and GAIN after every ring reset, between symbols, and
+PRB_COUNT in the last slice. The core keeps its PRB count until PRB_COUNT is
+written again, so the last slice goes on framing its short symbols while the
+other registers are rewritten.
 
 4. Weight swap
 ==============

@@ -1,0 +1,194 @@
+# ============================================================================
+# eco.mk  Functional ECO on the routed database of the base
+# ============================================================================
+
+# Included by the Makefile, from the repository root. The base is the slice
+# that rtl/ and the flow above build (6_final.odb of the base variant). The
+# change lies in eco/*.patch, which is applied to a copy of the sources under
+# build/eco/src; the ECO runs as stages of the eco variant, each saving its
+# database, and each runs again only when the content of its inputs changed.
+
+ECO_SRC      = build/eco/src
+ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
+ECO_RESULTS  = $(WORK)/results/asap7/bfc_slice/eco
+ECO_LOGS     = $(WORK)/logs/asap7/bfc_slice/eco
+ECO_REPORTS  = $(WORK)/reports/asap7/bfc_slice/eco
+ECO_ORFS     = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(DONT_USE)'
+ECO_CONFIG   = signoff/bfc_slice_eco.toml
+
+# Sources of the base that the patches may change
+ECO_TREES = rtl model tb tests/cases
+
+.PHONY: eco-src eco-synth eco-patch eco-route eco-repair eco-final eco-signoff
+
+# ----------------------------------------------------------------------------
+# Changed sources
+# ----------------------------------------------------------------------------
+
+# The copy is made afresh each time, so that a patch never applies twice.
+# The model then writes the bench's cases for the changed design.
+eco-src:
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new/tests
+	cp -r rtl model tb $(ECO_SRC).new/
+	cp -r tests/cases $(ECO_SRC).new/tests/
+	for patch in $(ECO_PATCHES); do \
+	    patch -s -d $(ECO_SRC).new -p1 --no-backup-if-mismatch < $$patch || { echo "eco-src: $$patch does not apply"; exit 1; }; \
+	done
+	cd $(ECO_SRC).new && python3 model/gen_cases.py > gen_cases.log
+	@if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new > /dev/null; then \
+	    rm -rf $(ECO_SRC).new; echo "eco-src: sources unchanged"; \
+	else \
+	    rm -rf $(ECO_SRC); mv $(ECO_SRC).new $(ECO_SRC); echo "eco-src: sources written to $(ECO_SRC)"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# ECO stages
+# ----------------------------------------------------------------------------
+
+# As run_stage, for the eco variant. The stamp hashes the listed inputs and
+# the stamp of the stage before.
+#   $(1) stage  $(2) input files  $(3) stage before  $(4) command  $(5) result
+define eco_stage
+	@mkdir -p $(STAMPS) $(HISTORY) $(ECO_RESULTS) $(ECO_LOGS)
+	@sum=$$( { echo '$(2)'; cat $(2); cat $(STAMPS)/$(3).sum 2>/dev/null; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(ECO_RESULTS)/$(5) ] && [ "$$sum" = "$$(cat $(STAMPS)/$(1).sum 2>/dev/null)" ]; then \
+	    echo "$(1): inputs unchanged, $(ECO_RESULTS)/$(5) kept"; \
+	else \
+	    rm -f $(STAMPS)/$(1).sum; \
+	    run=$(HISTORY)/$$(date -u +%Y%m%dT%H%M%S)-$(1); \
+	    start=$$(date +%s); \
+	    { $(4); }; status=$$?; \
+	    mkdir -p $$run && cp $(ECO_LOGS)/* $$run/ 2>/dev/null; \
+	    echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	    [ $$status -eq 0 ] || { echo "$(1): failed, logs in $$run"; exit 1; }; \
+	    echo $$sum > $(STAMPS)/$(1).sum; \
+	fi
+endef
+
+ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
+
+# Synthesis of the changed RTL, with the base's settings. Its netlist is the
+# equivalence reference of the ECO.
+eco-synth: eco-src
+	$(call eco_stage,eco_synth,$(ECO_RTL) $(FUNC_SDC) $(SETTINGS),,$(ECO_ORFS) VERILOG_FILES='$(ECO_RTL)' DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth do-yosys-canonicalize do-yosys do-1_synth,1_2_yosys.v)
+
+# Flattened word-level RTL, on which eco_cones.py finds the changed registers
+#   $(1) RTL files  $(2) JSON written
+ECO_CELLS_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+define eco_rtl_json
+yosys -q -p "read_liberty -lib $(ECO_CELLS_LIB); read_verilog -sv -lib $(wildcard models/*.sv); \
+    read_slang $(1) --top bfc_slice; hierarchy -top bfc_slice; proc; flatten; memory_map; opt_clean; write_json $(2)"
+endef
+
+# The cones of the changed registers, copied into the base's final database
+eco-patch: eco-synth final
+	$(call eco_stage,eco_patch,flow/eco_cones.py flow/eco_patch.tcl $(RTL) $(STAMPS)/final.sum,eco_synth,\
+	    mkdir -p $(ECO_REPORTS) && \
+	    $(call eco_rtl_json,$(RTL),$(ECO_RESULTS)/base_rtl.json) && \
+	    $(call eco_rtl_json,$(ECO_RTL),$(ECO_RESULTS)/eco_rtl.json) && \
+	    cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_base.odb && cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_base.sdc && \
+	    python3 flow/eco_cones.py $(ECO_RESULTS)/base_rtl.json $(ECO_RESULTS)/eco_rtl.json \
+	        $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/eco_cones.tcl $(ECO_REPORTS)/eco_cones.txt && \
+	    $(ECO_ORFS) ECO_CONES=$(ECO_RESULTS)/eco_cones.tcl ECO_BASE_CHAINS=$(RESULTS)/scan_chains.txt \
+	        RUN_SCRIPT=flow/eco_patch.tcl RUN_LOG_NAME_STEM=7_1_patch run,7_1_patch.odb)
+
+# Only the nets whose pins changed are routed again. A DRT-1231 stop (a pin
+# without access point) adds the named pin's net and tries again.
+ECO_ROUTE_TRIES = 3
+eco-route: eco-patch
+	$(call eco_stage,eco_route,flow/eco_route.tcl,eco_patch,\
+	    : > $(ECO_RESULTS)/7_2_access.txt; routed=0; \
+	    for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
+	        if $(ECO_ORFS) ECO_IN=7_1_patch ECO_OUT=7_2_route ECO_NETS=$(ECO_RESULTS)/7_1_patch_nets.txt \
+	            ECO_ACCESS=$(ECO_RESULTS)/7_2_access.txt RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_route_$$try run; then \
+	            routed=1; break; \
+	        fi; \
+	        pins=$$(grep -o 'DRT-1231\] Pin [^ ]* does not' $(ECO_LOGS)/7_2_route_$$try.log | awk '{print $$3}'); \
+	        [ -n "$$pins" ] || { echo "eco-route: try $$try failed without DRT-1231"; break; }; \
+	        echo "eco-route: try $$try stopped on DRT-1231 at $$pins"; \
+	        echo "$$pins" >> $(ECO_RESULTS)/7_2_access.txt; \
+	    done; \
+	    [ $$routed -eq 1 ],7_2_route.odb)
+
+# Repair on parasitics extracted in a session of their own, by flavour swaps
+eco-repair: eco-route
+	$(call eco_stage,eco_repair,flow/eco_size.tcl scripts/views/extract.tcl,eco_route,\
+	    ODB=$(ECO_RESULTS)/7_2_route.odb OUT=$(ECO_RESULTS)/7_2_route.spef \
+	        openroad -exit -no_init -threads 8 scripts/views/extract.tcl > $(ECO_LOGS)/7_3_extract.log 2>&1 && \
+	    $(ECO_ORFS) ECO_IN=7_2_route ECO_OUT=7_3_size ECO_SPEF=$(ECO_RESULTS)/7_2_route.spef \
+	        RUN_SCRIPT=flow/eco_size.tcl RUN_LOG_NAME_STEM=7_3_size run,7_3_size.odb)
+
+# The final stage and GDS of the base's flow, on the repaired database
+eco-final: eco-repair
+	$(call eco_stage,eco_final,$(SETTINGS),eco_repair,\
+	    cp $(ECO_RESULTS)/7_3_size.odb $(ECO_RESULTS)/5_route.odb && cp $(ECO_RESULTS)/7_3_size.sdc $(ECO_RESULTS)/5_route.sdc && \
+	    $(ECO_ORFS) do-finish do-gds,6_final.gds)
+
+# ----------------------------------------------------------------------------
+# Views and sign-off of the ECO
+# ----------------------------------------------------------------------------
+
+ECO_VIEWS   = build/eco/views
+ECO_CHECKS  = build/eco/checks
+ECO_SPEF    = build/signoff/bfc_slice-eco/parasitics
+ECO_VIEWS_ARGS = VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_RESULTS)/6_final.gds VIEWS_DIR=$(ECO_VIEWS)
+
+.PHONY: eco-views eco-views-update eco-checks eco-picture
+
+eco-views: eco-final
+	$(MAKE) views $(ECO_VIEWS_ARGS)
+
+eco-views-update:
+	$(MAKE) views-update $(ECO_VIEWS_ARGS)
+	mkdir -p eco/views
+	cp $(addprefix $(ECO_VIEWS)/,$(VIEWS_COMMITTED)) eco/views/
+
+# The base's check scripts on the ECO's database and RTL. The self-tests
+# spoil databases of the base, since the ECO has no placement of its own.
+eco-checks:
+	$(MAKE) -k checks checks-selftest RESULTS=$(ECO_RESULTS) CHECK_DIR=$(ECO_CHECKS) \
+	    SELFTEST_ODB=$(RESULTS)/3_place.odb SELFTEST_CLOCK_ODB=$(RESULTS)/4_cts.odb \
+	    CLOCK_SPEF_SS=$(ECO_SPEF)/SS.spef CLOCK_SPEF_FF=$(ECO_SPEF)/FF.spef RTL_DIR=$(ECO_SRC)/rtl
+
+# As make signoff, for the ECO: every step runs, and the target fails at
+# the end, naming each step that failed.
+ECO_SIGNOFF_STEPS = \
+	"$(MAKE) eco-views" \
+	"signoff run $(ECO_CONFIG) --record" \
+	"$(MAKE) check-abstract views-selftest VIEWS_DIR=$(ECO_VIEWS)" \
+	"$(MAKE) eco-checks" \
+	"scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/scan_chains.txt build/eco/scan_shift" \
+	"PLACED_ODB=$(ECO_RESULTS)/6_final.odb SYNTH_ODB=$(ECO_RESULTS)/1_synth.odb MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl"
+
+eco-signoff: eco-final
+	@failed=""; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+	    echo "eco-signoff: $$step"; \
+	    eval "$$step" || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo -e "eco-signoff: these steps failed:$$failed"; exit 1; fi; \
+	echo "eco-signoff: every step passed"
+
+# Layout picture of the ECO: new cells and rerouted nets highlighted
+eco-picture:
+	mkdir -p $(WORK)/pictures
+	cat $(ECO_RESULTS)/7_1_patch_nets.txt $(ECO_RESULTS)/7_2_access.txt > $(WORK)/pictures/eco_nets.txt
+	ODB=$(ECO_RESULTS)/6_final.odb NETS=$(WORK)/pictures/eco_nets.txt CELLS=$(ECO_RESULTS)/7_1_patch_cells.txt \
+	    PNG=$(WORK)/pictures/eco_final.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/eco_picture.tcl
+	test -s $(WORK)/pictures/eco_final.png
+
+# The cells that the patch swept are listed under [frozen] except in the
+# ECO's configuration, between its two marker lines, which this target
+# writes from the patch stage's list.
+eco-except:
+	@test -s $(ECO_RESULTS)/7_1_patch_swept.txt || { echo "eco-except: no list of swept cells"; exit 1; }
+	awk -v list=$(ECO_RESULTS)/7_1_patch_swept.txt ' \
+	    /# swept cells: end/ {skip = 0} \
+	    !skip {print} \
+	    /# swept cells: begin/ {skip = 1; n = 0; \
+	        while ((getline name < list) > 0) if (name != "") printf "%s\"%s\",%s", (n % 8 ? " " : "  "), name, (++n % 8 ? "" : "\n"); \
+	        if (n % 8) printf "\n"}' \
+	    $(ECO_CONFIG) > $(ECO_CONFIG).new
+	mv $(ECO_CONFIG).new $(ECO_CONFIG)
+	signoff validate $(ECO_CONFIG)

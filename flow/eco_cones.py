@@ -1,0 +1,417 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_cones.py  Fan-in cones that differ between two synthesised netlists
+# ============================================================================
+
+"""Find the registers whose next state the changed RTL changes, and write
+their fan-in cones in the changed design's netlist as a Tcl patch for
+flow/eco_patch.tcl.
+
+    eco_cones.py OLD_RTL.json NEW_RTL.json OLD.v NEW.v PATCH.tcl REPORT.txt
+
+The two JSON files are the flattened RTL of the base and of the changed
+design, as Yosys writes it after proc, flatten and memory_map. A register
+bit has changed when the word-level cone of its D input differs. Cones are
+compared on the RTL, because ABC maps the two netlists differently even
+where the RTL is the same. The cones to copy are then taken from the
+changed design's netlist (NEW.v), through combinational cells back to
+register outputs, macro outputs, input ports and constants. Buffers count
+as wires.
+"""
+
+import hashlib
+import json
+import re
+import sys
+
+sys.setrecursionlimit(200000)
+
+REGISTER = re.compile(r"^(DFF|SDF)")
+GATE = re.compile(r"^ICG")
+BUFFER = re.compile(r"^BUF")
+TIE = {"TIEHIx1_ASAP7_75t_L": "1", "TIELOx1_ASAP7_75t_L": "0"}
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+
+
+def register_name(name):
+    """Register name without the cell-type suffix that synthesis appends."""
+    return name.split("$")[0]
+
+
+def db_name(name):
+    """Instance name as OpenDB stores an escaped Verilog identifier."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+class Rtl:
+    """Flattened word-level RTL from Yosys JSON."""
+
+    def __init__(self, path):
+        module = json.load(open(path))["modules"]["bfc_slice"]
+        self.cells = module["cells"]
+        self.driver = {}
+        for name, cell in self.cells.items():
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) == "output":
+                    for index, bit in enumerate(bits):
+                        self.driver[bit] = (name, port, index)
+        self.bit_name = {}
+        for name, net in sorted(module["netnames"].items(), key=lambda item: (item[1]["hide_name"], len(item[0]), item[0])):
+            offset = net.get("offset", 0)
+            for index, bit in enumerate(net["bits"]):
+                if isinstance(bit, int) and bit not in self.bit_name:
+                    label = name if len(net["bits"]) == 1 else f"{name}[{index + offset}]"
+                    self.bit_name[bit] = label
+        # A register bit is named after its flop's driver name where Yosys
+        # gives one, as the netlist names the flop.
+        for name, cell in self.cells.items():
+            if cell["type"] == "$dff" and name.startswith("$driver$"):
+                base = name[len("$driver$"):]
+                bits = cell["connections"]["Q"]
+                offset = module["netnames"].get(base, {}).get("offset", 0)
+                for index, bit in enumerate(bits):
+                    self.bit_name[bit] = base if len(bits) == 1 else f"{base}[{index + offset}]"
+        self.inputs = {}
+        for name, port in module["ports"].items():
+            for index, bit in enumerate(port["bits"]):
+                self.inputs[bit] = f"{name}[{index}]"
+        self.outputs = {name: port["bits"] for name, port in module["ports"].items()
+                        if port["direction"] == "output"}
+        self.memo = {}
+
+    def signature(self, bit):
+        if isinstance(bit, str):
+            return bit
+        if bit in self.memo:
+            return self.memo[bit]
+        if bit not in self.driver:
+            text = f"port {self.inputs[bit]}" if bit in self.inputs else "undriven"
+        else:
+            name, port, index = self.driver[bit]
+            cell = self.cells[name]
+            if cell["type"] == "$dff":
+                text = f"register {self.bit_name[bit]}"
+            elif not cell["type"].startswith("$"):
+                text = f"block {name} {port} {index}"
+            else:
+                inputs = [f"{p}=" + ",".join(self.signature(b) for b in bits)
+                          for p, bits in sorted(cell["connections"].items())
+                          if cell["port_directions"].get(p) == "input"]
+                parameters = sorted(cell["parameters"].items())
+                text = f"{cell['type']} {parameters} {port}[{index}] " + " ".join(inputs)
+        self.memo[bit] = hashlib.sha1(text.encode()).hexdigest()
+        return self.memo[bit]
+
+    def endpoints(self):
+        """Register bit or port bit -> signature of what it takes in."""
+        points = {}
+        for name, cell in self.cells.items():
+            if cell["type"] == "$dff":
+                for q, d in zip(cell["connections"]["Q"], cell["connections"]["D"]):
+                    points[("register", self.bit_name[q])] = self.signature(d)
+            elif not cell["type"].startswith("$"):
+                for port, bits in cell["connections"].items():
+                    if cell["port_directions"].get(port) == "input":
+                        for index, bit in enumerate(bits):
+                            points[("block", f"{name}/{port}[{index}]")] = self.signature(bit)
+        for name, bits in self.outputs.items():
+            for index, bit in enumerate(bits):
+                label = name if len(bits) == 1 else f"{name}[{index}]"
+                points[("port", label)] = self.signature(bit)
+        return points
+
+
+class Netlist:
+    def __init__(self, path):
+        text = open(path).read()
+        body = text[text.index(");", text.index("module ")) + 2:text.rindex("endmodule")]
+        body = re.sub(r"\(\*.*?\*\)", "", body)
+        self.inputs = set()
+        self.outputs = set()
+        self.cells = {}
+        self.driver = {}
+        self.buses = set()
+        for statement in body.split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            words = statement.split(None, 1)
+            if words[0] in ("input", "output"):
+                self.declare(words[0], words[1])
+                continue
+            if words[0] == "wire":
+                match = re.match(r"\[(\d+):(\d+)\]\s*(\S+)", words[1].strip())
+                if match:
+                    self.buses.add(match.group(3).lstrip("\\"))
+                continue
+            if words[0] in ("wire", "assign"):
+                if words[0] == "assign":
+                    raise SystemExit(f"eco_cones: {path}: assign not handled: {statement[:80]}")
+                continue
+            match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
+            if not match:
+                raise SystemExit(f"eco_cones: {path}: unparsed statement: {statement[:80]}")
+            master, name, pins = match.groups()
+            name = name.lstrip("\\")
+            connections = {}
+            for pin, net in re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", pins, re.S):
+                if net.startswith("{"):
+                    bits = [part for part in net.strip("{} \n").split(",")]
+                    for index, bit in enumerate(bits):
+                        connections[f"{pin}[{len(bits) - 1 - index}]"] = self.net(bit)
+                elif net.strip().lstrip("\\").split()[0] in self.buses:
+                    raise SystemExit(f"eco_cones: {path}: bus {net} on {name}/{pin} not handled")
+                else:
+                    connections[pin] = self.net(net)
+            self.cells[name] = (master, connections)
+        for name, (master, connections) in self.cells.items():
+            for pin, net in connections.items():
+                if net is None:
+                    continue
+                if self.is_output(master, pin):
+                    self.driver[net] = (name, pin)
+
+    def declare(self, direction, text):
+        match = re.match(r"(?:\[(\d+):(\d+)\]\s*)?(\S+)", text.strip())
+        high, low, name = match.groups()
+        target = self.inputs if direction == "input" else self.outputs
+        if high is None:
+            target.add(name)
+        else:
+            for bit in range(int(low), int(high) + 1):
+                target.add(f"{name}[{bit}]")
+
+    @staticmethod
+    def net(text):
+        text = text.strip()
+        if not text:
+            return None
+        if re.fullmatch(r"1'[hb]0", text):
+            return "const:0"
+        if re.fullmatch(r"1'[hb]1", text):
+            return "const:1"
+        if text.startswith("\\"):
+            return text[1:].strip()
+        return re.sub(r"\s+", "", text)
+
+    @staticmethod
+    def is_output(master, pin):
+        if master.startswith("fakeram") or master.startswith("fakeregfile"):
+            return pin.startswith("rd_out") or pin.startswith("rdata_out")
+        return pin in OUTPUT_PINS
+
+    def kind(self, master):
+        if REGISTER.match(master):
+            return "register"
+        if GATE.match(master):
+            return "gate"
+        if master.startswith("fake"):
+            return "macro"
+        if master in TIE:
+            return "tie"
+        if BUFFER.match(master):
+            return "buffer"
+        return "logic"
+
+    def endpoints(self):
+        """Endpoint key -> net that the endpoint reads."""
+        points = {}
+        for name, (master, connections) in self.cells.items():
+            kind = self.kind(master)
+            for pin, net in connections.items():
+                if self.is_output(master, pin):
+                    continue
+                if kind == "register" and pin == "D":
+                    points[("register", register_name(name), pin)] = net
+                elif kind == "gate" and pin == "ENA":
+                    points[("gate", name, pin)] = net
+                elif kind == "macro" and pin not in ("clk", "rclk", "wclk"):
+                    points[("macro", name, pin)] = net
+        for port in self.outputs:
+            points[("port", port, "")] = port
+        return points
+
+    def leaf(self, net):
+        """Leaf description of a net, or None where the cone goes on."""
+        if net is None:
+            return ("const", "0")
+        if net.startswith("const:"):
+            return ("const", net[6:])
+        if net not in self.driver:
+            if net in self.inputs:
+                return ("port", net)
+            raise SystemExit(f"eco_cones: net {net} has no driver")
+        name, pin = self.driver[net]
+        master = self.cells[name][0]
+        kind = self.kind(master)
+        if kind == "register":
+            return ("register", register_name(name), pin)
+        if kind == "macro":
+            return ("macro", name, pin)
+        if kind == "gate":
+            return ("gate", name, pin)
+        if kind == "tie":
+            return ("const", TIE[master])
+        return None
+
+    def through(self, net):
+        """Net behind any buffers."""
+        while net in self.driver:
+            name, _ = self.driver[net]
+            master, connections = self.cells[name]
+            if self.kind(master) != "buffer":
+                break
+            net = connections["A"]
+        return net
+
+    def cone(self, net, cells):
+        """Add the logic cells behind net to cells, in order from the leaves."""
+        net = self.through(net)
+        if self.leaf(net) is not None:
+            return
+        name, _ = self.driver[net]
+        if name in cells:
+            return
+        master, connections = self.cells[name]
+        for pin, source in sorted(connections.items()):
+            if not self.is_output(master, pin):
+                self.cone(source, cells)
+        cells[name] = True
+
+
+def main():
+    if len(sys.argv) != 7:
+        raise SystemExit("usage: eco_cones.py OLD_RTL.json NEW_RTL.json OLD.v NEW.v PATCH.tcl REPORT.txt")
+    old_points = Rtl(sys.argv[1]).endpoints()
+    new_points = Rtl(sys.argv[2]).endpoints()
+    old = Netlist(sys.argv[3])
+    new = Netlist(sys.argv[4])
+
+    # Endpoints whose cone the RTL change touches
+    removed = sorted(set(old_points) - set(new_points))
+    if removed:
+        raise SystemExit(f"eco_cones: endpoints removed by the change: {removed[:10]}")
+    touched = sorted(key for key in new_points
+                     if key not in old_points or new_points[key] != old_points[key])
+    unsupported = [key for key in touched if key[0] != "register"]
+    if unsupported:
+        raise SystemExit(f"eco_cones: only registers can change, not {unsupported[:10]}")
+
+    # Their registers in the netlists
+    gate_points = new.endpoints()
+    old_gate_points = old.endpoints()
+    added = []
+    changed = []
+    unmapped = []
+    for _, label in touched:
+        key = ("register", label, "D")
+        if key not in gate_points:
+            unmapped.append(label)
+        elif key in old_gate_points:
+            changed.append(key)
+        else:
+            added.append(key)
+    extra = sorted(key for key in gate_points if key[0] == "register" and key not in old_gate_points
+                   and key not in added)
+    if extra:
+        raise SystemExit(f"eco_cones: registers new in the netlist but not in the RTL's change: {extra[:10]}")
+
+    # Registers of the new netlist by name
+    new_registers = {}
+    for name, (master, connections) in new.cells.items():
+        if new.kind(master) == "register":
+            new_registers[register_name(name)] = (name, master, connections)
+    old_registers = {register_name(name): name for name, (master, _) in old.cells.items()
+                     if old.kind(master) == "register"}
+
+    cells = {}
+    roots = {}
+    points = new.endpoints()
+    for key in added + changed:
+        new.cone(points[key], cells)
+        roots[key] = new.through(points[key])
+
+    # Net references for the patch
+    internal = {}
+
+    def reference(net):
+        net = new.through(net)
+        leaf = new.leaf(net)
+        if leaf is None:
+            if net not in internal:
+                internal[net] = f"eco_net_{len(internal)}"
+            return f"new {internal[net]}"
+        if leaf[0] == "const":
+            return f"const {leaf[1]}"
+        if leaf[0] == "port":
+            return f"port {{{leaf[1]}}}"
+        if leaf[0] == "register":
+            base = leaf[1]
+            if base in old_registers:
+                return f"pin {{{db_name(old_registers[base])}}} {leaf[2]}"
+            return f"pin {{{db_name(new_registers[base][0])}}} {leaf[2]}"
+        if leaf[0] == "macro":
+            return f"pin {{{db_name(leaf[1])}}} {leaf[2]}"
+        raise SystemExit(f"eco_cones: a cone reads a clock gate output: {leaf}")
+
+    lines = [
+        "# Generated by flow/eco_cones.py from the netlists of the base and of the",
+        "# changed RTL. Each line calls a procedure of flow/eco_patch.tcl.",
+        "",
+    ]
+    added_registers = [key for key in added if key[0] == "register"]
+    for key in added_registers:
+        name, master, connections = new_registers[key[1]]
+        clock = connections["CLK"]
+        siblings = sorted(db_name(old_registers[base]) for base, (other, _, pins) in new_registers.items()
+                          if base in old_registers and pins.get("CLK") == clock
+                          and base.rsplit(".", 1)[0] == key[1].rsplit(".", 1)[0])
+        if not siblings:
+            raise SystemExit(f"eco_cones: new register {name} has no register of its clock in its module")
+        listed = " ".join(f"{{{sibling}}}" for sibling in siblings)
+        lines.append(f"eco_register {{{db_name(name)}}} {master} {{{listed}}}")
+    for index, name in enumerate(cells):
+        master, connections = new.cells[name]
+        cell = f"eco_cell_{index}"
+        lines.append(f"eco_cell {cell} {master}")
+        for pin, net in sorted(connections.items()):
+            if new.is_output(master, pin):
+                if net not in internal:
+                    internal[net] = f"eco_net_{len(internal)}"
+                lines.append(f"eco_connect {cell} {pin} new {internal[net]}")
+            else:
+                lines.append(f"eco_connect {cell} {pin} {reference(net)}")
+    for key in added + changed:
+        if key[0] == "register":
+            base = key[1]
+            name = old_registers.get(base, new_registers[base][0])
+            lines.append(f"eco_drive pin {{{db_name(name)}}} D {reference(roots[key])}")
+        else:
+            lines.append(f"eco_drive port {{{key[1]}}} {reference(roots[key])}")
+
+    with open(sys.argv[5], "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    with open(sys.argv[6], "w") as handle:
+        handle.write(f"RTL endpoints: {len(new_points)} in the changed design, {len(old_points)} in the base\n")
+        handle.write(f"RTL register bits touched: {len(touched)}\n")
+        handle.write(f"register bits without a register in the netlist: {len(unmapped)}\n")
+        for label in unmapped:
+            handle.write(f"  {label}\n")
+        handle.write(f"added: {len(added)}\n")
+        for key in added:
+            handle.write(f"  {' '.join(key)}\n")
+        handle.write(f"changed: {len(changed)}\n")
+        for key in changed:
+            handle.write(f"  {' '.join(key)}\n")
+        handle.write(f"cells copied: {len(cells)}\n")
+        counts = {}
+        for name in cells:
+            counts[new.cells[name][0]] = counts.get(new.cells[name][0], 0) + 1
+        for master, count in sorted(counts.items()):
+            handle.write(f"  {master} {count}\n")
+    print(f"eco_cones: {len(added)} endpoints added, {len(changed)} changed, {len(cells)} cells copied")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,438 @@
+# ============================================================================
+# eco_patch.tcl  Functional patch placed into the routed base database
+# ============================================================================
+
+# Reads the base's final database, applies the cones that flow/eco_cones.py
+# wrote (ECO_CONES), sweeps the gates left without loads, places the new
+# cells in free sites with every base cell locked, hangs the new flops on
+# their group's clock net and stitches them into the scan chains. The
+# changed nets get global routes. Writes 7_1_patch.odb, the chain
+# description and the list of nets whose pins changed, which the routing
+# stage takes.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_base.odb 6_base.sdc
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Pins of each signal net before the patch
+proc net_pins {net} {
+  set pins {}
+  foreach it [$net getITerms] {
+    lappend pins "[[$it getInst] getName]/[[$it getMTerm] getName]"
+  }
+  foreach bt [$net getBTerms] {
+    lappend pins [$bt getName]
+  }
+  return [lsort $pins]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set base_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set base_insts [$inst getName] [$inst getPlacementStatus]
+}
+
+# The global router follows every edit from here on and gives the changed
+# and new nets their guides at the end. Started in a later session, it sees
+# no change, and the new nets stayed without guides.
+global_route -start_incremental
+
+# Cells that had no load before the patch, which the sweep leaves alone
+proc unloaded {inst} {
+  set outputs 0
+  foreach it [$inst getITerms] {
+    if {![$it isOutputSignal]} continue
+    incr outputs
+    set net [$it getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} { return 0 }
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
+proc sweepable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} { return 0 }
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|FILL|DECAP)} [$master getName]]} { return 0 }
+  return [unloaded $inst]
+}
+
+set dead_before {}
+foreach inst [$block getInsts] {
+  if {[sweepable $inst]} {
+    lappend dead_before [$inst getName]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Patch procedures
+# ----------------------------------------------------------------------------
+
+set new_cells {}
+set new_registers {}
+set ties 0
+
+proc eco_find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_patch: no instance $name"
+  }
+  return $inst
+}
+
+proc eco_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "eco_patch: no master $name"
+  }
+  return $master
+}
+
+# A net of the patch: new, a constant, an input port behind its buffer, or
+# an existing pin's net.
+proc eco_net {kind args} {
+  set block [ord::get_db_block]
+  switch $kind {
+    new {
+      set net [$block findNet [lindex $args 0]]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [lindex $args 0]]
+      }
+      return $net
+    }
+    const {
+      set master [expr {[lindex $args 0] ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
+      set tie [odb::dbInst_create $block [eco_master $master] eco_tie_$::ties]
+      set net [odb::dbNet_create $block eco_tie_net_$::ties]
+      [$tie findITerm [expr {[lindex $args 0] ? "H" : "L"}]] connect $net
+      lappend ::new_cells $tie
+      incr ::ties
+      return $net
+    }
+    port {
+      set net [[$block findBTerm [lindex $args 0]] getNet]
+      set loads [$net getITerms]
+      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
+      return $net
+    }
+    pin {
+      lassign $args name pin
+      set net [[[eco_find_inst $name] findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        error "eco_patch: $name/$pin has no net"
+      }
+      return $net
+    }
+  }
+  error "eco_patch: unknown net kind $kind"
+}
+
+# New flops take the scan twin of the synthesised flop, as flow/scan_replace.tcl does.
+proc eco_register {name master siblings} {
+  if {![regexp {^DFFHQN(x\d)_(ASAP7_75t_\w+)$} $master -> drive flavour]} {
+    error "eco_patch: no scan twin for $name ($master)"
+  }
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [eco_master SDFH${drive}_$flavour] $name]
+  set net [odb::dbNet_create $block "eco_q_[llength $::new_registers]"]
+  [$inst findITerm QN] connect $net
+  lappend ::new_cells $inst
+  lappend ::new_registers [list $inst $siblings]
+}
+
+proc eco_cell {name master} {
+  set inst [odb::dbInst_create [ord::get_db_block] [eco_master $master] $name]
+  lappend ::new_cells $inst
+}
+
+proc eco_connect {name pin kind args} {
+  set it [[eco_find_inst $name] findITerm $pin]
+  $it connect [eco_net $kind {*}$args]
+}
+
+proc eco_drive {kind args} {
+  if {$kind eq "pin"} {
+    lassign $args name pin ref_kind
+    set it [[eco_find_inst $name] findITerm $pin]
+    $it disconnect
+    $it connect [eco_net $ref_kind {*}[lrange $args 3 end]]
+  } else {
+    error "eco_patch: an output port's cone changed ([lindex $args 0]); not handled"
+  }
+}
+
+source $::env(ECO_CONES)
+puts "eco_patch: [llength $new_cells] cells added, [llength $new_registers] of them flops, $ties tie cells"
+
+# ----------------------------------------------------------------------------
+# Sweep
+# ----------------------------------------------------------------------------
+
+# A logic cell of the base whose outputs reach no pin and no port is
+# removed, until none is left.
+set removed {}
+while {1} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $base_insts [$inst getName]] && [$inst getName] ni $dead_before && [sweepable $inst]} {
+      lappend found $inst
+    }
+  }
+  if {![llength $found]} break
+  foreach inst $found {
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+}
+set nets_removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr nets_removed
+  }
+}
+puts "eco_patch: [llength $removed] cells swept, $nets_removed nets left without pins removed ([llength $dead_before] unloaded cells of the base kept)"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Each new cell starts at the mean place of the placed pins on its nets,
+# the cells nearest to the base's logic first.
+proc pin_place {it} {
+  set inst [$it getInst]
+  if {[$inst getPlacementStatus] eq "NONE"} { return {} }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Mean place of the placed pins on an instance's signal nets, or {}
+proc centroid {inst} {
+  set xs {}
+  set ys {}
+  foreach it [$inst getITerms] {
+    set net [$it getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      set place [pin_place $other]
+      if {[llength $place]} {
+        lappend xs [lindex $place 0]
+        lappend ys [lindex $place 1]
+      }
+    }
+    foreach bt [$net getBTerms] {
+      set box [$bt getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $xs]} { return {} }
+  return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
+set unplaced $new_cells
+for {set pass 0} {$pass < 20 && [llength $unplaced]} {incr pass} {
+  set left {}
+  set places {}
+  foreach inst $unplaced {
+    set place [centroid $inst]
+    if {[llength $place]} {
+      lappend places [list $inst {*}$place]
+    } else {
+      lappend left $inst
+    }
+  }
+  foreach place $places {
+    lassign $place inst x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $left
+}
+if {[llength $unplaced]} {
+  error "eco_patch: [llength $unplaced] new cells have no placed neighbour"
+}
+
+# ----------------------------------------------------------------------------
+# Clock and scan enable
+# ----------------------------------------------------------------------------
+
+# A new flop takes the clock net and scan enable net of the nearest flop of
+# its own register group (same module, same clock in the synthesised netlist).
+proc distance {a b} {
+  set pa [$a getLocation]
+  set pb [$b getLocation]
+  return [expr {abs([lindex $pa 0] - [lindex $pb 0]) + abs([lindex $pa 1] - [lindex $pb 1])}]
+}
+
+set sinks {}
+foreach entry $new_registers {
+  lassign $entry inst siblings
+  set nearest ""
+  foreach name $siblings {
+    set sibling [eco_find_inst $name]
+    if {$nearest eq "" || [distance $inst $sibling] < [distance $inst $nearest]} {
+      set nearest $sibling
+    }
+  }
+  [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
+  lappend sinks [list $inst $nearest]
+  puts [format "eco_patch: %s clocked by %s as %s, %.1f um from it" [$inst getName] \
+    [[[$nearest findITerm CLK] getNet] getName] [$nearest getName] [expr {[distance $inst $nearest] / double($dbu)}]]
+}
+
+# The new flops go beside the flop whose clock net they share, so that no
+# leaf of the tree is stretched, and the new logic follows them.
+foreach entry $sinks {
+  lassign $entry inst nearest
+  $inst setLocation {*}[$nearest getLocation]
+}
+set flops [lmap entry $sinks {lindex $entry 0}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $new_cells {
+    if {$inst in $flops} continue
+    $inst setLocation {*}[centroid $inst]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chains as flow/scan_stitch.tcl wrote them for the base
+set chains [dict create]
+set lengths [dict create]
+set channel [open $::env(ECO_BASE_CHAINS)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^chain (\d+) (\S+) (\S+) (\S+) (\d+) (\d+)$} $line -> chain scan_in scan_out clock length inversions]} {
+    dict set lengths $chain [list $scan_in $scan_out $clock]
+    dict set chains $chain {}
+  } elseif {[regexp {^flop (\d+) (\d+) (\S+)$} $line -> chain position name]} {
+    dict lappend chains $chain $name
+  }
+}
+close $channel
+
+# A new flop goes in front of the nearest flop of the shortest chains of
+# its clock, so that the core chains stay within one flop of each other and
+# no chain gets a new last flop.
+foreach entry $sinks {
+  lassign $entry inst sibling
+  if {[lsearch -exact [dict get $chains 8] [$sibling getName]] >= 0} {
+    set candidates {8}
+  } else {
+    set shortest [tcl::mathfunc::min {*}[lmap chain {0 1 2 3 4 5 6 7} {llength [dict get $chains $chain]}]]
+    set candidates {}
+    foreach chain {0 1 2 3 4 5 6 7} {
+      if {[llength [dict get $chains $chain]] == $shortest} {
+        lappend candidates $chain
+      }
+    }
+  }
+  set best ""
+  foreach chain $candidates {
+    set position 0
+    foreach name [dict get $chains $chain] {
+      set flop [eco_find_inst $name]
+      set d [distance $inst $flop]
+      if {$best eq "" || $d < [lindex $best 0]} {
+        set best [list $d $chain $position $flop]
+      }
+      incr position
+    }
+  }
+  lassign $best d chain position next
+  set scan_net [[$next findITerm SI] getNet]
+  [$inst findITerm SI] connect $scan_net
+  [$next findITerm SI] disconnect
+  [$next findITerm SI] connect [[$inst findITerm QN] getNet]
+  dict set chains $chain [linsert [dict get $chains $chain] $position [$inst getName]]
+  puts [format "eco_patch: %s stitched into chain %d at %d, before %s" [$inst getName] $chain $position [$next getName]]
+}
+
+set path [file join $::env(RESULTS_DIR) scan_chains.txt]
+set channel [open $path w]
+puts $channel "# scan_chains.txt  Scan chains of $::env(DESIGN_NAME) in shift order"
+puts $channel "# Generated by flow/eco_patch.tcl from the base's chains. Chain lines: chain"
+puts $channel "# INDEX SCAN_IN SCAN_OUT CLOCK LENGTH INVERSIONS. Flop lines: flop INDEX"
+puts $channel "# POSITION NAME, position 0 next to SCAN_IN."
+dict for {chain order} $chains {
+  lassign [dict get $lengths $chain] scan_in scan_out clock
+  puts $channel "chain $chain $scan_in $scan_out $clock [llength $order] [llength $order]"
+}
+dict for {chain order} $chains {
+  set position 0
+  foreach name $order {
+    puts $channel "flop $chain $position $name"
+    incr position
+  }
+}
+close $channel
+puts "eco_patch: chain lengths [lmap {chain order} $chains {llength $order}]"
+
+# ----------------------------------------------------------------------------
+# Legalisation
+# ----------------------------------------------------------------------------
+
+# Fill is taken out and put back. Every base cell is locked, so only the new
+# cells move into free sites.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $base_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {60 20}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# ----------------------------------------------------------------------------
+# Nets for routing
+# ----------------------------------------------------------------------------
+
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    lappend touched $name
+  }
+}
+set channel [open [file join $::env(RESULTS_DIR) 7_1_patch_nets.txt] w]
+puts $channel [join [lsort $touched] \n]
+close $channel
+puts "eco_patch: [llength $touched] nets changed their pins"
+
+# New and swept cells, for the picture and the sign-off's [frozen] table
+set channel [open [file join $::env(RESULTS_DIR) 7_1_patch_cells.txt] w]
+puts $channel [join [lsort [lmap inst $new_cells {$inst getName}]] \n]
+close $channel
+set channel [open [file join $::env(RESULTS_DIR) 7_1_patch_swept.txt] w]
+puts $channel [join [lsort $removed] \n]
+close $channel
+
+global_route -end_incremental
+
+write_db $::env(RESULTS_DIR)/7_1_patch.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/7_1_patch.sdc
