@@ -131,7 +131,7 @@ ci:
 	$(MAKE) floorplan-selftest
 	$(MAKE) scan-shift scan-selftest
 	$(MAKE) eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults
 	RTL_DIR=$(ECO_SRC)/rtl WORK_DIR=build/eco/checks/fourstate scripts/fourstate.sh
 
 # The floorplan check must fail on a database broken on purpose.

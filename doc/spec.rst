@@ -533,12 +533,15 @@ chains.
 =======  ============  ===================================  ========================
 Chain    Domain        Ports                                Length
 =======  ============  ===================================  ========================
-0 to 7   ``clk``       ``scan_in[7:0]``, ``scan_out[7:0]``  Balanced within one flop
+0 to 7   ``clk``       ``scan_in[7:0]``, ``scan_out[7:0]``  Balanced within two flops
 8        ``ring_clk``  ``scan_in[8]``, ``scan_out[8]``      Every ``ring_clk`` flop
 =======  ============  ===================================  ========================
 
 A reset synchronizer flop or a synchronizer first stage never ends a chain,
-to avoid a scan output that can go metastable in ``func``.
+to avoid a scan output that can go metastable in ``func``. Release 1.1
+balanced the core chains within one flop (453 each). Change 1 adds ten
+``clk`` flops, which join the chains that pass nearest to them, at most two
+to a chain.
 
 9. Verification
 ===============
@@ -582,6 +585,11 @@ random (two seeds)         Random configuration, gaps and swap timing.
 protocol                   Samples with no active set, beats before the first
                            ``smp_first``, misplaced and missing first beats, counters at 255.
 =========================  ===============================================================
+
+From change 1 on, each run then resets both domains and plays a second case
+of the PRB count, and the workload's second case prints ``FIGURE
+short_symbol_cycles``, the cycles between the first beam beats of two
+3-PRB symbols (4,608).
 
 9.2 Sign-off and the project's scripts
 --------------------------------------
@@ -663,4 +671,9 @@ Unit                   Change
 The change is made as an engineering change on the routed database of release
 1.1, without a new placement or clock tree. It adds 22 flops: 12 in the
 ``ring_clk`` domain (the register, its flag and their held copies) and 10 in
-the ``clk`` domain (the core's copy and the input buffer's count).
+the ``clk`` domain (the core's copy and the input buffer's count). The new
+``clk`` flops lie beside the configuration crossing and the input buffer, and
+one to each core chain would have drawn scan wires across the die, whose
+slew broke the 320 ps limit in the first routed ECO. The core chains are
+therefore balanced within two flops from change 1 on (section 8), which
+lengthens the shift by at most two cycles in 455.

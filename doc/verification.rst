@@ -145,3 +145,84 @@ most one bank is full while the packer is idle, because a bank is claimed
 again only after its drain. Records, their order and their timing are the
 same, also in the stalls run, in which ``bm_ready`` is low for 6,000 cycles
 and both banks are full.
+
+5. Change 1
+===========
+
+5.1 Bench
+---------
+
+Change 1 (PRBs per symbol) is verified on the changed sources that
+``make eco-src`` writes into ``build/eco/src``, with the configuration
+``signoff/bfc_slice_eco.toml``. The reference model changed first, then the
+RTL and then the testbench. The twelve runs keep their plusargs, with
+``+cases=build/eco/src/tests/cases`` added. Each run plays its case of
+release 1.1 unchanged, then resets both domains and plays its case of the
+PRB count (``+then=``, by default the case's name with ``_prb``). The
+following table gives those second cases.
+
+==================  ==============================================================
+Case                Content
+==================  ==============================================================
+``workload_prb``    Address 7 reads 18 after reset; symbols at counts 3, 1, 17 and
+                    18 with the SYMBOLS counter; ``FIGURE short_symbol_cycles``
+                    at 3 PRBs, which must be 4,608
+``stalls_prb``      Gaps and stalls on every stream at short counts
+``swap_prb``        Swaps on 3-PRB symbols; at a count of 1 a misplaced
+                    ``smp_first`` at beat 1, 100 or 191 of the tagged symbol; an
+                    idle swap in a gap between the PRBs of a symbol
+``ring_prb``        Writes of 0, 19, 35, 128, 242 and 255 ignored; a write at each
+                    point of a symbol, the last PRB included; a second write in
+                    each of 24 cycles of a crossing
+``rst_core_prb``    ``rst_n`` in mid-symbol at counts 3 and 1; a write while the
+                    core is in reset; a ring reset followed by a core reset
+``rst_ring_prb``    ``ring_rst_n`` in mid-symbol at count 3, then OFFSET_LO,
+                    OFFSET_HI and GAIN rewritten before PRB_COUNT (the slice goes
+                    on framing 3 PRBs); a ring reset in each cycle of a crossing
+``rst_both_prb``    Both resets at count 3; a symbol framed while the ring is
+                    held in reset takes 18 PRBs
+``saturate_prb``    Saturation at short counts
+``random_*_prb``    Random counts, sender lengths and gaps
+``protocol_prb``    Misplaced and missing first beats at the new length, senders
+                    of 18 PRBs to a count of 3 and of 3 PRBs to a count of 18,
+                    errors at a count of 1, with SMP_ERRORS
+==================  ==============================================================
+
+The cases of release 1.1 regenerate byte for byte from the changed model,
+except five expected bytes in ``ring``, ``rst_ring`` and ``rst_both``. Those
+runs read every ring address, and a read of address 7 now returns PRB_COUNT
+(0x12) where release 1.1 read zero. The ``ring`` case of 1.1 also writes 0x12
+to address 7, which is now an accepted write with an unchanged value. So the
+existing tests pass with the change, but three of them are not byte for byte
+the tests of 1.1.
+
+5.2 Coverage and faults
+-----------------------
+
+``signoff run signoff/bfc_slice_eco.toml --only coverage`` reads 100% of
+lines (644 of 644) and branches (259 of 259) of the changed RTL.
+
+Nine faults of the new logic stand under ``[[fault]]`` in the ECO's
+configuration (``eco/faults/``). Each patch plants one fault in the changed
+RTL, and the bench must fail on it. The following table lists them; all nine
+fail the bench (``signoff run signoff/bfc_slice_eco.toml --only faults``).
+
+=====================  =======================================================
+Fault                  Change
+=====================  =======================================================
+``live_count``         The input buffer wraps at the core's current count
+``error_keeps_count``  A misplaced ``smp_first`` keeps the broken symbol's count
+``flag_ignored``       The core takes the count of every bundle
+``flag_kept``          A ring reset leaves the write flag set
+``low_bits``           The write check reads only the low five data bits
+``upper_bound``        A write of 19 is accepted
+``invalid_sends``      An ignored write still sends the configuration
+``read_zero``          PRB_COUNT reads as zero
+``core_reset``         The core's copy of the count resets to 17
+=====================  =======================================================
+
+A tenth fault, the input buffer's symbol count reset to 16 in place of 17,
+was tried and not caught. It changes no output: the count is loaded with
+every ``smp_first`` beat that frames a symbol, and no beat is framed without
+one, so its reset value is never read. It was replaced by
+``error_keeps_count``.

@@ -16,10 +16,7 @@ ECO_REPORTS  = $(WORK)/reports/asap7/bfc_slice/eco
 ECO_ORFS     = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(DONT_USE)'
 ECO_CONFIG   = signoff/bfc_slice_eco.toml
 
-# Sources of the base that the patches may change
-ECO_TREES = rtl model tb tests/cases
-
-.PHONY: eco-src eco-synth eco-patch eco-route eco-repair eco-final eco-signoff
+.PHONY: eco-src eco-synth eco-patch eco-route eco-repair eco-final eco-signoff eco-except
 
 # ----------------------------------------------------------------------------
 # Changed sources
@@ -81,15 +78,18 @@ yosys -q -p "read_liberty -lib $(ECO_CELLS_LIB); read_verilog -sv -lib $(wildcar
     read_slang $(1) --top bfc_slice; hierarchy -top bfc_slice; proc; flatten; memory_map; opt_clean; write_json $(2)"
 endef
 
-# The cones of the changed registers, copied into the base's final database
+# The cones of the changed registers, copied into the base's final database.
+# eco_cones.py reads the base's final netlist, whose nets the cones may reuse.
 eco-patch: eco-synth final
-	$(call eco_stage,eco_patch,flow/eco_cones.py flow/eco_patch.tcl $(RTL) $(STAMPS)/final.sum,eco_synth,\
+	$(call eco_stage,eco_patch,flow/eco_cones.py flow/eco_slack.tcl flow/eco_patch.tcl $(RTL) $(STAMPS)/final.sum,eco_synth,\
 	    mkdir -p $(ECO_REPORTS) && \
 	    $(call eco_rtl_json,$(RTL),$(ECO_RESULTS)/base_rtl.json) && \
 	    $(call eco_rtl_json,$(ECO_RTL),$(ECO_RESULTS)/eco_rtl.json) && \
 	    cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_base.odb && cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_base.sdc && \
-	    python3 flow/eco_cones.py $(ECO_RESULTS)/base_rtl.json $(ECO_RESULTS)/eco_rtl.json \
-	        $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/eco_cones.tcl $(ECO_REPORTS)/eco_cones.txt && \
+	    $(ORFS) DONT_USE_CELLS='$(DONT_USE)' FUNC_SDC=$(FUNC_SDC) ECO_SLACK_MARGIN=40 ECO_CRITICAL=$(ECO_RESULTS)/base_critical.txt \
+	        RUN_SCRIPT=flow/eco_slack.tcl RUN_LOG_NAME_STEM=eco_slack run > $(ECO_LOGS)/7_0_slack.log 2>&1 && \
+	    python3 flow/eco_cones.py $(ECO_RESULTS)/base_rtl.json $(ECO_RESULTS)/eco_rtl.json $(RESULTS)/6_final.v \
+	        $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/base_critical.txt $(ECO_RESULTS)/eco_cones.tcl $(ECO_REPORTS)/eco_cones.txt && \
 	    $(ECO_ORFS) ECO_CONES=$(ECO_RESULTS)/eco_cones.tcl ECO_BASE_CHAINS=$(RESULTS)/scan_chains.txt \
 	        RUN_SCRIPT=flow/eco_patch.tcl RUN_LOG_NAME_STEM=7_1_patch run,7_1_patch.odb)
 

@@ -7,7 +7,7 @@
 their fan-in cones in the changed design's netlist as a Tcl patch for
 flow/eco_patch.tcl.
 
-    eco_cones.py OLD_RTL.json NEW_RTL.json OLD.v NEW.v PATCH.tcl REPORT.txt
+    eco_cones.py OLD_RTL.json NEW_RTL.json BASE.v NEW.v CRITICAL.txt PATCH.tcl REPORT.txt
 
 The two JSON files are the flattened RTL of the base and of the changed
 design, as Yosys writes it after proc, flatten and memory_map. A register
@@ -17,20 +17,41 @@ where the RTL is the same. The cones to copy are then taken from the
 changed design's netlist (NEW.v), through combinational cells back to
 register outputs, macro outputs, input ports and constants. Buffers count
 as wires.
+
+A cone stops early at a net whose function a net of the base's final
+netlist (BASE.v) already has, and the patch reads that net. Candidates are
+found by simulating both netlists on the same 16,384 random values of their
+register outputs, ports and macro outputs, and each is then proved on every
+value of the leaves that the two nets depend on. A candidate that depends
+on more than 20 leaves is not used. Random values alone matched a net that
+differs from the new one in a few leaf values, and the sign-off's
+equivalence check failed on u_ibuf.prb. Nets that are 1 or 0 in fewer than
+one value in 64 are not candidates, nor are the base nets listed in
+CRITICAL.txt (flow/eco_slack.tcl), which lie on paths close to the setup
+limit.
 """
 
+import glob
+import gzip
 import hashlib
 import json
+import os
+import random
 import re
 import sys
+import threading
 
 sys.setrecursionlimit(200000)
 
 REGISTER = re.compile(r"^(DFF|SDF)")
 GATE = re.compile(r"^ICG")
-BUFFER = re.compile(r"^BUF")
+BUFFER = re.compile(r"^(BUF|ASSIGN$)")
 TIE = {"TIEHIx1_ASAP7_75t_L": "1", "TIELOx1_ASAP7_75t_L": "0"}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+WIDTH = 16384
+MASK = (1 << WIDTH) - 1
+RARE = WIDTH // 64
+PROOF_LEAVES = 20
 
 
 def register_name(name):
@@ -41,6 +62,69 @@ def register_name(name):
 def db_name(name):
     """Instance name as OpenDB stores an escaped Verilog identifier."""
     return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def db_net(name):
+    """Net name as OpenDB stores it: escaped identifiers keep their brackets escaped."""
+    return db_name(name[1:]) if name.startswith("\\") else name
+
+
+def functions():
+    """Output pin functions of the kit's cells, as Python expressions."""
+    library = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
+    table = {}
+    for path in sorted(glob.glob(os.path.join(library, "*_TT_*.lib*"))):
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for cell in re.split(r"\n\s*cell\s*\(", text)[1:]:
+            name = cell[:cell.index(")")].strip().strip('"')
+            for pin, function in re.findall(r'pin\s*\((\w+)\)\s*\{[^{}]*?function\s*:\s*"([^"]+)"', cell, re.S):
+                expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+                expression = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", expression)
+                table.setdefault(name, {})[pin] = compile(expression, name, "eval")
+    if not table:
+        raise SystemExit(f"eco_cones: no cell functions in {library}")
+    table["ASSIGN"] = {"Y": compile("v['A']", "ASSIGN", "eval")}
+    return table
+
+
+class Simulator:
+    """Values of a netlist's nets on random leaf values, one bit per pattern.
+    Given leaf values (a dict by leaf and their width), it uses those."""
+
+    def __init__(self, netlist, table, leaves=None, width=WIDTH):
+        self.netlist = netlist
+        self.table = table
+        self.memo = {}
+        self.leaves = leaves
+        self.mask = (1 << width) - 1
+
+    def leaf_value(self, leaf):
+        if leaf[0] == "const":
+            return self.mask if leaf[1] == "1" else 0
+        if self.leaves is not None:
+            return self.leaves[leaf]
+        return random.Random(repr(leaf)).getrandbits(WIDTH)
+
+    def value(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        if net is not None and net not in self.netlist.driver and net not in self.netlist.inputs \
+                and not net.startswith("const:"):
+            return 0
+        leaf = self.netlist.leaf(net)
+        if leaf is not None:
+            result = self.leaf_value(leaf)
+        else:
+            name, pin = self.netlist.driver[net]
+            master, connections = self.netlist.cells[name]
+            if master not in self.table or pin not in self.table[master]:
+                raise SystemExit(f"eco_cones: no function for {master}/{pin}")
+            inputs = {p: self.value(n) for p, n in connections.items() if not self.netlist.is_output(master, p)}
+            result = eval(self.table[master][pin], {}, {"v": inputs}) & self.mask
+        self.memo[net] = result
+        return result
 
 
 class Rtl:
@@ -144,9 +228,10 @@ class Netlist:
                 if match:
                     self.buses.add(match.group(3).lstrip("\\"))
                 continue
-            if words[0] in ("wire", "assign"):
-                if words[0] == "assign":
-                    raise SystemExit(f"eco_cones: {path}: assign not handled: {statement[:80]}")
+            if words[0] == "assign":
+                # A port tied to a net reads as a buffer between them
+                target, source = [part.strip() for part in words[1].split("=")]
+                self.cells[f"assign {target}"] = ("ASSIGN", {"A": self.net(source), "Y": self.net(target)})
                 continue
             match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
             if not match:
@@ -191,7 +276,7 @@ class Netlist:
         if re.fullmatch(r"1'[hb]1", text):
             return "const:1"
         if text.startswith("\\"):
-            return text[1:].strip()
+            return "\\" + text[1:].strip()
         return re.sub(r"\s+", "", text)
 
     @staticmethod
@@ -264,10 +349,40 @@ class Netlist:
             net = connections["A"]
         return net
 
-    def cone(self, net, cells):
-        """Add the logic cells behind net to cells, in order from the leaves."""
+    def support(self, net, memo):
+        """Leaves that a net depends on, or None past PROOF_LEAVES."""
+        if net in memo:
+            return memo[net]
+        memo[net] = None
+        if net is None or (net not in self.driver and net not in self.inputs) or net.startswith("const:"):
+            result = frozenset()
+        else:
+            leaf = self.leaf(net)
+            if leaf is not None:
+                result = frozenset() if leaf[0] == "const" else frozenset([leaf])
+            else:
+                name, _ = self.driver[net]
+                master, connections = self.cells[name]
+                result = frozenset()
+                for pin, source in connections.items():
+                    if self.is_output(master, pin):
+                        continue
+                    part = self.support(source, memo)
+                    if part is None:
+                        result = None
+                        break
+                    result = result | part
+                    if len(result) > PROOF_LEAVES:
+                        result = None
+                        break
+        memo[net] = result
+        return result
+
+    def cone(self, net, cells, stop):
+        """Add the logic cells behind net to cells, in order from the leaves,
+        up to leaves and to nets for which stop is true."""
         net = self.through(net)
-        if self.leaf(net) is not None:
+        if self.leaf(net) is not None or stop(net):
             return
         name, _ = self.driver[net]
         if name in cells:
@@ -275,13 +390,13 @@ class Netlist:
         master, connections = self.cells[name]
         for pin, source in sorted(connections.items()):
             if not self.is_output(master, pin):
-                self.cone(source, cells)
+                self.cone(source, cells, stop)
         cells[name] = True
 
 
 def main():
-    if len(sys.argv) != 7:
-        raise SystemExit("usage: eco_cones.py OLD_RTL.json NEW_RTL.json OLD.v NEW.v PATCH.tcl REPORT.txt")
+    if len(sys.argv) != 8:
+        raise SystemExit("usage: eco_cones.py OLD_RTL.json NEW_RTL.json BASE.v NEW.v CRITICAL.txt PATCH.tcl REPORT.txt")
     old_points = Rtl(sys.argv[1]).endpoints()
     new_points = Rtl(sys.argv[2]).endpoints()
     old = Netlist(sys.argv[3])
@@ -324,11 +439,73 @@ def main():
     old_registers = {register_name(name): name for name, (master, _) in old.cells.items()
                      if old.kind(master) == "register"}
 
+    # Base nets by their simulated function
+    table = functions()
+    base_values = Simulator(old, table)
+    new_values = Simulator(new, table)
+    critical = set(open(sys.argv[5]).read().split())
+    index = {}
+    for net, (name, _) in sorted(old.driver.items()):
+        kind = old.kind(old.cells[name][0])
+        if kind not in ("logic", "buffer") or db_net(net) in critical:
+            continue
+        value = base_values.value(net)
+        ones = bin(value).count("1")
+        if RARE <= ones <= WIDTH - RARE:
+            rank = (kind == "buffer", name.startswith("hold"), net)
+            if value not in index or rank < index[value][0]:
+                index[value] = (rank, net)
+    reused = {}
+    inverted = {}
+    rejected = []
+    checked = set()
+    new_support = {}
+    old_support = {}
+
+    # Exact comparison of two nets on every value of their leaves
+    def proved(net, base, invert):
+        first = new.support(net, new_support)
+        second = old.support(base, old_support)
+        if first is None or second is None or len(first | second) > PROOF_LEAVES:
+            return False
+        leaves = sorted(first | second, key=repr)
+        width = 1 << len(leaves)
+        patterns = {}
+        for bit, leaf in enumerate(leaves):
+            block = (1 << (1 << bit)) - 1
+            period = block << (1 << bit)
+            value = 0
+            for start in range(0, width, 2 << bit):
+                value |= period << start
+            patterns[leaf] = value
+        one = Simulator(new, table, patterns, width).value(net)
+        other = Simulator(old, table, patterns, width).value(base)
+        return one == (other ^ ((1 << width) - 1) if invert else other)
+
+    # A net whose complement the base has is read through a new inverter.
+    def known(net):
+        if net in reused or net in inverted:
+            return True
+        if net in checked:
+            return False
+        checked.add(net)
+        value = new_values.value(net)
+        for candidate, invert in ((value, False), (value ^ MASK, True)):
+            if candidate not in index:
+                continue
+            base = index[candidate][1]
+            if not proved(net, base, invert):
+                rejected.append((net, base))
+                continue
+            (inverted if invert else reused)[net] = base
+            return True
+        return False
+
     cells = {}
     roots = {}
     points = new.endpoints()
     for key in added + changed:
-        new.cone(points[key], cells)
+        new.cone(points[key], cells, known)
         roots[key] = new.through(points[key])
 
     # Net references for the patch
@@ -336,6 +513,8 @@ def main():
 
     def reference(net):
         net = new.through(net)
+        if net in reused:
+            return f"net {{{db_net(reused[net])}}}"
         leaf = new.leaf(net)
         if leaf is None:
             if net not in internal:
@@ -370,6 +549,12 @@ def main():
             raise SystemExit(f"eco_cones: new register {name} has no register of its clock in its module")
         listed = " ".join(f"{{{sibling}}}" for sibling in siblings)
         lines.append(f"eco_register {{{db_name(name)}}} {master} {{{listed}}}")
+    for number, (net, base) in enumerate(sorted(inverted.items())):
+        cell = f"eco_inverter_{number}"
+        internal[net] = f"eco_net_{len(internal)}"
+        lines.append(f"eco_cell {cell} INVx1_ASAP7_75t_L")
+        lines.append(f"eco_connect {cell} A net {{{db_net(base)}}}")
+        lines.append(f"eco_connect {cell} Y new {internal[net]}")
     for index, name in enumerate(cells):
         master, connections = new.cells[name]
         cell = f"eco_cell_{index}"
@@ -389,10 +574,10 @@ def main():
         else:
             lines.append(f"eco_drive port {{{key[1]}}} {reference(roots[key])}")
 
-    with open(sys.argv[5], "w") as handle:
+    with open(sys.argv[6], "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
-    with open(sys.argv[6], "w") as handle:
+    with open(sys.argv[7], "w") as handle:
         handle.write(f"RTL endpoints: {len(new_points)} in the changed design, {len(old_points)} in the base\n")
         handle.write(f"RTL register bits touched: {len(touched)}\n")
         handle.write(f"register bits without a register in the netlist: {len(unmapped)}\n")
@@ -404,14 +589,34 @@ def main():
         handle.write(f"changed: {len(changed)}\n")
         for key in changed:
             handle.write(f"  {' '.join(key)}\n")
+        handle.write(f"base nets read in place of a cone: {len(set(reused.values()))}, "
+                     f"through an inverter: {len(inverted)}, candidates not proved: {len(rejected)}\n")
+        for net, base in rejected:
+            handle.write(f"  {net} against {db_net(base)}\n")
         handle.write(f"cells copied: {len(cells)}\n")
         counts = {}
         for name in cells:
             counts[new.cells[name][0]] = counts.get(new.cells[name][0], 0) + 1
         for master, count in sorted(counts.items()):
             handle.write(f"  {master} {count}\n")
-    print(f"eco_cones: {len(added)} endpoints added, {len(changed)} changed, {len(cells)} cells copied")
+    print(f"eco_cones: {len(added)} endpoints added, {len(changed)} changed, {len(cells)} cells copied, "
+          f"{len(set(reused.values()))} base nets read in place of their cones, {len(inverted)} through an inverter, "
+          f"{len(rejected)} candidates not proved")
 
 
 if __name__ == "__main__":
-    main()
+    # The simulation recurses through the depth of the logic.
+    threading.stack_size(512 * 1024 * 1024)
+    failure = []
+
+    def run():
+        try:
+            main()
+        except BaseException as error:
+            failure.append(error)
+
+    worker = threading.Thread(target=run)
+    worker.start()
+    worker.join()
+    if failure:
+        raise failure[0]

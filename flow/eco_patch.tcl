@@ -98,8 +98,8 @@ proc eco_master {name} {
   return $master
 }
 
-# A net of the patch: new, a constant, an input port behind its buffer, or
-# an existing pin's net.
+# A net of the patch: new, a constant, an input port behind its buffer, a
+# base net, or an existing pin's net.
 proc eco_net {kind args} {
   set block [ord::get_db_block]
   switch $kind {
@@ -124,6 +124,13 @@ proc eco_net {kind args} {
       set loads [$net getITerms]
       if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
+      return $net
+    }
+    net {
+      set net [$block findNet [lindex $args 0]]
+      if {$net eq "NULL"} {
+        error "eco_patch: no net [lindex $args 0]"
       }
       return $net
     }
@@ -328,41 +335,58 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-# A new flop goes in front of the nearest flop of the shortest chains of
-# its clock, so that the core chains stay within one flop of each other and
-# no chain gets a new last flop.
+# A new flop goes where it lengthens its chain least: between two flops of a
+# chain of its clock, never next to a scan port, since the first flop of a
+# chain carries the hold buffers of its scan input. A core chain takes at most two new flops, which keeps the core chains
+# within two flops of each other (specification, section 8). Spread one to a
+# chain, the ten new clk flops drew scan wires across the die whose slew
+# broke the 320 ps limit. A neighbour on another clock net counts as 200 um
+# before the new flop and 100 um after it, since the skew between leaf nets
+# broke hold on a scan input by 7 ps.
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc span {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set added [dict create]
 foreach entry $sinks {
   lassign $entry inst sibling
-  if {[lsearch -exact [dict get $chains 8] [$sibling getName]] >= 0} {
-    set candidates {8}
-  } else {
-    set shortest [tcl::mathfunc::min {*}[lmap chain {0 1 2 3 4 5 6 7} {llength [dict get $chains $chain]}]]
-    set candidates {}
-    foreach chain {0 1 2 3 4 5 6 7} {
-      if {[llength [dict get $chains $chain]] == $shortest} {
-        lappend candidates $chain
-      }
-    }
-  }
+  set here [centre [$inst getBBox]]
+  set candidates [expr {[lsearch -exact [dict get $chains 8] [$sibling getName]] >= 0 ? {8} : {0 1 2 3 4 5 6 7}}]
+  set clock [[$inst findITerm CLK] getNet]
   set best ""
   foreach chain $candidates {
+    if {$chain != 8 && [dict exists $added $chain] && [dict get $added $chain] >= 2} continue
+    set previous [centre [[$block findBTerm [lindex [dict get $lengths $chain] 0]] getBBox]]
+    set previous_clock ""
     set position 0
     foreach name [dict get $chains $chain] {
       set flop [eco_find_inst $name]
-      set d [distance $inst $flop]
-      if {$best eq "" || $d < [lindex $best 0]} {
-        set best [list $d $chain $position $flop]
+      set next [centre [$flop getBBox]]
+      set next_clock [[$flop findITerm CLK] getNet]
+      set cost [expr {[span $previous $here] + [span $here $next] - [span $previous $next]}]
+      if {$previous_clock ne $clock} { set cost [expr {$cost + 200 * $dbu}] }
+      if {$next_clock ne $clock} { set cost [expr {$cost + 100 * $dbu}] }
+      if {$position > 0 && ($best eq "" || $cost < [lindex $best 0])} {
+        set best [list $cost $chain $position $flop]
       }
+      set previous $next
+      set previous_clock $next_clock
       incr position
     }
   }
-  lassign $best d chain position next
+  lassign $best cost chain position next
   set scan_net [[$next findITerm SI] getNet]
   [$inst findITerm SI] connect $scan_net
   [$next findITerm SI] disconnect
   [$next findITerm SI] connect [[$inst findITerm QN] getNet]
   dict set chains $chain [linsert [dict get $chains $chain] $position [$inst getName]]
-  puts [format "eco_patch: %s stitched into chain %d at %d, before %s" [$inst getName] $chain $position [$next getName]]
+  dict incr added $chain
+  puts [format "eco_patch: %s stitched into chain %d at %d, before %s, cost %.1f um" [$inst getName] $chain $position \
+    [$next getName] [expr {$cost / double($dbu)}]]
 }
 
 set path [file join $::env(RESULTS_DIR) scan_chains.txt]
@@ -384,6 +408,49 @@ dict for {chain order} $chains {
 }
 close $channel
 puts "eco_patch: chain lengths [lmap {chain order} $chains {llength $order}]"
+
+# ----------------------------------------------------------------------------
+# Repair of the new logic
+# ----------------------------------------------------------------------------
+
+# The cones come from synthesis without timing repair, and one of them took
+# ten gates from smp_valid, which arrives 376 ps into the cycle, to
+# u_ibuf.prb (-130 ps at SS once routed). The new cells are sized on
+# placement estimates while every base cell and net is held, so that the
+# base is not touched.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+foreach inst $new_cells {
+  unset_dont_touch [get_cells -quiet [$inst getName]]
+  foreach it [$inst getITerms] {
+    set net [$it getNet]
+    if {$net ne "NULL" && ![dict exists $pins_before [$net getName]]} {
+      unset_dont_touch [get_nets -quiet [$net getName]]
+    }
+  }
+}
+estimate_parasitics -placement
+puts [format "eco_patch: before repair setup WNS %.1f ps, %d slew misses" [worst_slack -max] [sta::max_slew_violation_count]]
+# Sizing only: a buffer in front of a held base pin stops the resizer
+# (RSZ-3006, on the scan input that a new flop drives), and a pin swap
+# that reconnects a held net stops it too (ODB-0373).
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+puts [format "eco_patch: after repair setup WNS %.1f ps, %d slew misses" [worst_slack -max] [sta::max_slew_violation_count]]
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+
+# Cells that the repair added join the new cells.
+foreach inst [$block getInsts] {
+  if {![dict exists $base_insts [$inst getName]] && $inst ni $new_cells && [[$inst getMaster] getType] eq "CORE"} {
+    lappend new_cells $inst
+  }
+}
+puts "eco_patch: [llength $new_cells] new cells after repair"
 
 # ----------------------------------------------------------------------------
 # Legalisation

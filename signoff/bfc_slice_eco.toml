@@ -90,23 +90,17 @@ except = [
   "u_ring.cfg_prb_count*", "u_ring.cfg_count_written*", "u_cdc.cfg_prb_count*",
   "u_cdc.cfg_count_written_held*", "u_ibuf.symbol_last*",
   # swept cells: begin
-  "_34746_", "_34747_", "_34750_", "_34751_", "_34754_", "_34755_", "_34758_", "_34759_",
-  "_34760_", "_34761_", "_34762_", "_34763_", "_34765_", "_34770_", "_34771_", "_34775_",
-  "_34777_", "_34778_", "_34780_", "_34781_", "_34782_", "_34783_", "_34787_", "_34788_",
-  "_34789_", "_34790_", "_34791_", "_34792_", "_34793_", "_34794_", "_34795_", "_34796_",
-  "_34797_", "_34798_", "_34799_", "_34800_", "_34801_", "_34803_", "_34804_", "_34805_",
-  "_34806_", "_34807_", "_34808_", "_34809_", "_34810_", "_34811_", "_34812_", "_34813_",
-  "_34814_", "_34815_", "_34816_", "_34817_", "_34818_", "_34819_", "_34820_", "_34821_",
-  "_34822_", "_34823_", "_34825_", "_34826_", "_34827_", "_34828_", "_34829_", "_34830_",
-  "_34831_", "_34832_", "_34833_", "_34835_", "_34836_", "_34837_", "_34838_", "_34839_",
-  "_34840_", "_34841_", "_34842_", "_34843_", "_34844_", "_34845_", "_34846_", "_34847_",
-  "_34848_", "_34849_", "_34850_", "_34852_", "_34853_", "_34854_", "_34855_", "_34856_",
-  "_34857_", "_34860_", "_34861_", "_34862_", "_34863_", "_34864_", "_34865_", "_34866_",
-  "_34867_", "_34868_", "_34869_", "_34870_", "_34871_", "_34872_", "_43279_", "_43280_",
-  "_43281_", "_43282_", "_43283_", "_43284_", "_43285_", "_43286_", "_43287_", "_43288_",
-  "_43289_", "_43290_", "_62461_", "_62462_", "_62463_", "_62464_", "_62465_", "_62466_",
-  "_62747_", "_62748_", "_63135_", "_63136_", "_63137_", "_63138_", "_63139_", "_63140_",
-  "_63141_", "_63142_", "_63143_",
+  "_34777_", "_34778_", "_34781_", "_34782_", "_34783_", "_34789_", "_34795_", "_34796_",
+  "_34797_", "_34798_", "_34799_", "_34800_", "_34808_", "_34809_", "_34810_", "_34811_",
+  "_34816_", "_34817_", "_34818_", "_34819_", "_34820_", "_34821_", "_34822_", "_34823_",
+  "_34825_", "_34826_", "_34827_", "_34828_", "_34829_", "_34830_", "_34835_", "_34836_",
+  "_34837_", "_34838_", "_34840_", "_34841_", "_34842_", "_34843_", "_34845_", "_34846_",
+  "_34847_", "_34849_", "_34850_", "_34852_", "_34853_", "_34854_", "_34855_", "_34856_",
+  "_34857_", "_34862_", "_34863_", "_34864_", "_34865_", "_34866_", "_34867_", "_34868_",
+  "_34869_", "_34870_", "_34871_", "_34872_", "_43279_", "_43280_", "_43281_", "_43282_",
+  "_43283_", "_43284_", "_43285_", "_43286_", "_43287_", "_43288_", "_43290_", "_62461_",
+  "_62462_", "_62463_", "_62464_", "_62465_", "_62466_", "_62747_", "_62748_", "_63135_",
+  "_63136_", "_63137_", "_63138_", "_63139_", "_63140_", "_63141_", "_63142_", "_63143_",
   # swept cells: end
 ]
 reason = "the 22 flops of change 1 are new sinks of the clock nets of their register groups, and the gates that drove only the replaced D inputs are removed; every other base cell keeps its place, and every other clock sink, clock cell and clock wire is the base's"
@@ -120,6 +114,49 @@ max    = 430
 [[goal]]
 figure = "cells_added"
 max    = 400
+
+# ----------------------------------------------------------------------------
+# Faults in the logic of change 1
+# ----------------------------------------------------------------------------
+
+# Each patch plants one fault in the changed RTL under build/eco/src, and the
+# bench must fail on it.
+
+[[fault]]
+patch = "eco/faults/live_count.patch"   # the input buffer wraps at the core's current count, not the symbol's
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/error_keeps_count.patch"   # a misplaced smp_first keeps the count of the symbol that it breaks
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/flag_ignored.patch"   # the core takes the count of a bundle sent before PRB_COUNT was rewritten
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/flag_kept.patch"   # a ring reset leaves the flag of a PRB_COUNT write set
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/low_bits.patch"   # the write check reads only the low five data bits
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/upper_bound.patch"   # a write of 19 is accepted
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/invalid_sends.patch"   # an ignored write still sends the configuration
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/read_zero.patch"   # PRB_COUNT reads as zero
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/core_reset.patch"   # the core's copy of the count resets to 17
+fails = "bench"
 
 # ----------------------------------------------------------------------------
 # Integration views
