@@ -221,6 +221,11 @@ Fault                  Change
 ``core_reset``         The core's copy of the count resets to 17
 =====================  =======================================================
 
+The mutant draw on the changed RTL (``signoff run
+signoff/bfc_slice_eco.toml --only mutants``) caught 27 of 30 and 16 of 20,
+with the survivors of release 1.1 (section 4, their numbers moved by one).
+No drawn mutant lies in the new logic, which the faults above cover.
+
 A tenth fault, the input buffer's symbol count reset to 16 in place of 17,
 was tried and not caught. It changes no output: the count is loaded with
 every ``smp_first`` beat that frames a symbol, and no beat is framed without

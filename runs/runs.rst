@@ -85,4 +85,19 @@ rel. 1.1 (ECO 1)       9c5f670   ECO          -28.3      -126.4    +8.1        \
 rel. 1.1 (ECO 2)       9c5f670   ECO          -9.7       -16.3     +8.4        \-        0       \-
 rel. 1.1 (Vt swaps)    9c5f670   Vt stage     +10.6      0         +8.4        \-        \-      \-
 rel. 1.1 (sign-off)    9c5f670   GDS          +10.6      0         +8.4        0         0       5,527.4
+eco 1b (routed)        5fb53ac   ECO route    -130.5     -901.8    +8.3        \-        0       \-
+eco 1b (Vt swaps)      5fb53ac   ECO repair   -35.9      -36.0     +8.3        \-        \-      \-
+eco 1b (sign-off)      5fb53ac   GDS          -36.8      -37.8     +8.3        0         0       5,546.9
+eco 3 (Vt swaps)       working   ECO repair   -10.1      -10.1     -7.3        \-        0       \-
+eco 3 (sign-off)       working   GDS          -8.7       -8.7      -6.8        0         0       5,543.8
+eco 5 (routed)         b29a3e0   ECO route    -189.1     -2,981.8  +8.3        \-        0       \-
+eco 5 (Vt swaps)       b29a3e0   ECO repair   -120.6     -872.8    +8.3        \-        \-      \-
+eco 5 (sign-off)       b29a3e0   GDS          -121.5     -883.5    +8.3        0         0       5,545.0
 =====================  ========  ===========  =========  ========  ==========  ========  ======  ==========================
+
+The eco rows are the ECO of change 1 on the routed base (runs/eco-1.rst),
+run in the working build folder: the route and Vt rows are the flow's
+OpenRCX figures, the sign-off rows the sign-off command's (every group but
+DRC, LVS, the views and the record). Run 3 ran the working copy between
+5fb53ac and b29a3e0, whose cone reuse was not yet proved; its sign-off
+failed equivalence.

@@ -29,8 +29,17 @@ built equal the committed ones, and every project script passed, the
 clock check included (306 / 56 ps at SS and 239 / 60 ps at FF against
 350 / 80 ps). `signoff run signoff/bfc_slice.toml --release` at that
 commit then read SIGNOFF PASS (29 groups). The figures of this README come
-from that run unless a row names another; the commits after 9c5f670 change
-only `runs/`, `doc/` and this README.
+from that run unless a row names another. The commits after 9c5f670 leave
+the RTL, the flow's stage inputs and `signoff/bfc_slice.toml` of 1.1 as they
+are, so `make final` still builds the database of 1.1, and they add change
+1 as an ECO (below).
+
+Release 1.2 is **not signed off**. It adds change 1, a PRB count per slice
+(ring register PRB_COUNT, spec section 11 and *bfc_slice interface*), made
+as a functional ECO on the routed database of 1.1 without a new placement
+or clock tree (`flow/eco.mk`, runs/eco-1.rst). No clean-checkout run of the
+ECO has been made yet, and its last run in the working build misses the
+goal on rerouted nets (see Open items).
 
 Release 1.1 changed only the clock tree. Release 1.0 (commit fc2325e)
 passed the sign-off command but missed the project's clock check, 393 / 143
@@ -51,7 +60,7 @@ The release run does not check the clock at global route; on the same
 inputs, the run of 83a356b read 332 / 60 ps at SS and 260 / 66 ps at FF
 there (runs/candidate-1.1.rst).
 
-The RTL is frozen (commit a38f684) and the outline at 308.016 x 192.510 um.
+The RTL of 1.1 is frozen (commit a38f684), and so is the outline at 308.016 x 192.510 um; the RTL of change 1 is frozen at edd7868 (below).
 The flow clones every clock gate beside its registers, hangs the clones
 and the ungated registers on script-placed taps, lets the tree builder
 build below the taps only, routes the trunk nets on a double-spacing rule
@@ -94,6 +103,66 @@ that commit). "Own script" marks the project's checks inside that
 | Equivalence to RTL | proved | equiv passes (scan_en at 0) | 1.1 release run | met |
 | Liberty abstract against the slice | within 2 ps | 918 arcs at SS and FF, largest 0.00 ps | 1.1 release run, make check-abstract | met |
 
+## Change 1 and release 1.2
+
+Change 1 lets each slice take 1 to 18 PRBs per symbol (ring register
+PRB_COUNT at address 7, reset value 18), so that the last slice of a
+carrier computes only its real PRBs and then idles with its clocks gated.
+It comes from review finding S5; the review of the change found C1 to C6
+(doc/design_review.rst), and the specification's section 11 lists what it
+touches.
+
+The change is made the way a signed-off block takes one. The base is the
+database that `rtl/` and the flow of 1.1 build (`make final`): `rtl/` is
+still the frozen RTL of a38f684 and the flow's stage inputs are those of
+9c5f670, so the base is release 1.1, whose run repeats byte for byte. The
+change itself stands as `eco/prb_count.patch` (model, RTL and testbench),
+which `make eco-src` applies to a copy under `build/eco/src`. This keeps
+the released design buildable from every later commit without the git
+history, which a base built from the release commit by its hash would
+need. The RTL freeze of a38f684 was lifted for change 1 alone, and the
+patch's RTL is frozen again at commit edd7868.
+
+`make eco-final` runs the ECO as stages of the `eco` flow variant, each
+saving its database:
+
+| Stage | What it does |
+|---|---|
+| `eco-synth` | Synthesises the changed RTL with the base's settings; its netlist is the equivalence reference |
+| `eco-patch` | Finds the changed register bits on the flattened RTL (36: 22 new flops, `u_ibuf.prb`, `u_ring.ring_out`, `u_ring.cfg_changed`), copies their cones from the new netlist, stopping at base nets of proved equal function, sweeps the gates left without loads, sizes the new cells on placement estimates with the base held, places them with every base cell locked, hangs each new flop on the clock net of a flop of its group beside it, stitches the new flops into the chains and global-routes the changed nets (`flow/eco_cones.py`, `flow/eco_slack.tcl`, `flow/eco_patch.tcl`) |
+| `eco-route` | Routes the changed nets and keeps every other wire; a stop on DRT-1231 adds the named pin's net and tries again (`flow/eco_route.tcl`) |
+| `eco-repair` | Extracts in a session of its own, then swaps cells between LVT and SLVT with no wire changed (`flow/eco_size.tcl`) |
+| `eco-final` | The base's final stage and GDS |
+
+`make eco-signoff` writes the ECO's views, runs `signoff run
+signoff/bfc_slice_eco.toml --record` (the base's locked limits, a
+`[frozen]` table against the base's final database, goals on rerouted nets
+and added cells, and nine planted faults of the new logic) and the
+project's scripts on the ECO's database.
+
+The last ECO run (run 5 of runs/eco-1.rst, commit b29a3e0, working build
+folder, every sign-off group but DRC, LVS, views and record) gives the
+following figures beside those of the release run of 1.1.
+
+| Figure | Limit or goal | Release 1.1 | ECO run 5 | State of 1.2 |
+|---|---|---|---|---|
+| Bench, 12 runs (each with its PRB-count case) | all pass | 16 of 16 items | 16 of 16; short_symbol_cycles 4,608 | met |
+| Line and branch coverage | 90% | 100%, 100% | 100% (644), 100% (259) | met |
+| Mutants | 85% of 30, 70% of 20 | 90%, 80% | 90%, 80% (same survivors) | met |
+| Faults of the new logic | each caught | \- | 9 of 9 | met |
+| Equivalence, RTL check, gate-level bench | pass | pass | pass | met |
+| `[frozen]`: ports, pins, outline, placement, clock tree | unchanged | \- | pass (22 new sinks, 88 swept cells listed) | met |
+| Setup at SS | 0 ps | +10.6 ps | -121.5 ps (12 endpoints, `smp_valid` to the framing registers) | missed |
+| Hold at FF | 0 ps | +8.4 ps | +8.3 ps | met |
+| Signal slew at SS | 0.32 ns | passes | 14 pins over, worst 0.382 ns | missed |
+| Nets rerouted | at most 430 (1% of 43,000) | \- | 730 | missed |
+| Cells added | at most 400 | \- | 208 (88 swept) | met |
+| Clock insertion / skew, SS and FF (own script) | 350 / 80 ps | 306 / 56, 239 / 60 ps | 306 / 56, 239 / 59 ps (3,663 sinks) | met |
+| Hold buffers, SLVT (own scripts) | 10%, 28% | 1.70%, 3.01% | 1.69%, 3.13% | met |
+| Scan shift, floorplan check (own scripts) | pass | pass | 9 chains (455/453/107), pass | met |
+| IR drop, power | 3% | 2.53%, 165.84 mW | 2.53%, 166.06 mW | met |
+| DRC, LVS, views | clean, equal | pass | not run | open |
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -104,9 +173,10 @@ that commit). "Own script" marks the project's checks inside that
 | `model/` | Bit-exact Python reference model and case generator |
 | `tests/cases/` | Generated test cases (`python3 model/gen_cases.py`) |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | ORFS settings, floorplan, pins, power grid, clock and checks; `flow/trials/` the trial clock trees and their driver (not part of the flow) |
+| `flow/` | ORFS settings, floorplan, pins, power grid, clock and checks; the ECO stages (`eco.mk`, `eco_*`); `flow/trials/` the trial clock trees and their driver (not part of the flow) |
 | `scripts/` | The project's own check scripts |
-| `signoff/` | Sign-off configuration, locked limits and open items |
+| `signoff/` | Sign-off configurations of the base and of the ECO, locked limits and open items |
+| `eco/` | Change 1 as a patch to the sources, the ECO's design file and its planted faults |
 | `doc/` | Specification, interface, integration notes, review, verification |
 | `runs/` | Run table and records |
 
@@ -114,7 +184,7 @@ that commit). "Own script" marks the project's checks inside that
 
 The project needs the installed `signoff` command (its sign-off; only
 SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7 platform,
-OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
+OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and patch.
 
 ## Commands
 
@@ -127,7 +197,11 @@ the four-state simulation, the flow through global placement with its checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies), `signoff run --early` on the placed database, the floorplan check
 (with the frozen outline) and the scan shift simulation, each with its
-failing self-test. The CI run of commit 9c5f670 passed in 816 s.
+failing self-test. It then writes the sources of change 1 (`make
+eco-src`), runs `signoff run signoff/bfc_slice_eco.toml --only
+lock,design,bench,coverage,mutants,faults` on them and the four-state
+simulation of the changed RTL. The CI run of commit 9c5f670, before change
+1, passed in 816 s.
 
 `make final` builds the GDS: on 8 threads (release run of 1.1) about 9
 minutes of synthesis, floorplan and placement, 2 of clock tree, 14 of
@@ -141,10 +215,49 @@ layout picture with the clock tree, and `make report-weight-select
 STAGE=3_place` reports the weight select per bank. Stages rerun only when
 the content of their inputs changes.
 
+`make eco-final` builds the base if needed and runs the ECO of change 1 on
+it; in the working build (run 5 of runs/eco-1.rst, 8 threads) its
+synthesis took 1.5 minutes, the patch 2, the routing of the changed nets
+54, the repair 1 and the final stage 5. `make eco-signoff` then
+runs the ECO's sign-off and scripts, `make eco-except` writes the swept
+cells into the ECO's `[frozen]` table after a new patch, and `make
+eco-picture` draws the new cells and rerouted nets.
+
 ## Open items
 
-None of the specification's limits is open, and `signoff/pending` holds
-no row. The weaknesses that stand (doc/release-1.1.rst, section 5):
+For release 1.1, none of the specification's limits is open, and
+`signoff/pending` holds no row for `signoff/bfc_slice.toml`.
+
+For release 1.2 (change 1):
+
+- no clean-checkout run of the base, the ECO and its sign-off has been made,
+  so 1.2 has no release run, no recorded sign-off figures and no committed
+  ECO views (`eco/views/`, which `[[rebuilt]]` of the ECO's configuration
+  needs);
+- setup at SS (-121.5 ps on 12 paths from `smp_valid` to `u_ibuf.prb` and
+  `u_ibuf.symbol_last`), 14 pins over the slew limit on new gates and 730
+  rerouted nets against the goal of 430, in run 5 (runs/eco-1.rst, with
+  cause and next fixes). The framing logic is copied from the new synthesis
+  because the base's own framing nets lie on paths under 40 ps that the
+  patch does not load; the patch stage sizes but does not buffer; and the
+  rerouted nets count 208 new nets, 88 swept ones, the changed base nets
+  and about 300 base nets whose wires the router moved. These stand in
+  `signoff/pending` for the ECO's configuration;
+- the ECO's stages took about 65 minutes on 8 threads (54 of them in the
+  detailed route of the whole die for 340 nets), over the hour asked;
+- the router changes the wires of about 120 of the 668 clock nets around
+  the new wires, by local moves (119 in run 3); the clock figures are
+  measured again on the ECO's parasitics;
+- the three cases of 1.1 that read every ring address (`ring`, `rst_ring`,
+  `rst_both`) now expect 0x12 at address 7, which the change defines, so
+  they are not byte for byte the tests of 1.1 (doc/verification.rst,
+  section 5.1);
+- a metal-only form of the change would need spare cells that the base
+  does not hold: 22 scan flops and about 60 gates in each of three groups
+  beside the ring node, the crossing and the input buffer
+  (runs/eco-1.rst), to be placed in the block's next full run.
+
+The weaknesses of 1.1 that stand (doc/release-1.1.rst, section 5):
 
 - the review finding T1 (doc/design_review.rst): the tap delays are set on
   global-route estimates. On the release run the extraction read 21 to
