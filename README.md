@@ -38,8 +38,8 @@ Release 1.2 is **not signed off**. It adds change 1, a PRB count per slice
 (ring register PRB_COUNT, spec section 11 and *bfc_slice interface*), made
 as a functional ECO on the routed database of 1.1 without a new placement
 or clock tree (`flow/eco.mk`, runs/eco-1.rst). No clean-checkout run of the
-ECO has been made yet, and its last run in the working build misses the
-goal on rerouted nets (see Open items).
+ECO has been made yet, and its last run in the working build misses setup,
+signal slew and the goal on rerouted nets (see Open items).
 
 Release 1.1 changed only the clock tree. Release 1.0 (commit fc2325e)
 passed the sign-off command but missed the project's clock check, 393 / 143
@@ -115,7 +115,8 @@ touches.
 The change is made the way a signed-off block takes one. The base is the
 database that `rtl/` and the flow of 1.1 build (`make final`): `rtl/` is
 still the frozen RTL of a38f684 and the flow's stage inputs are those of
-9c5f670, so the base is release 1.1, whose run repeats byte for byte. The
+9c5f670, so the base is the database of release 1.1, whose release run
+repeated an earlier run byte for byte (runs/release-1.1.rst). The
 change itself stands as `eco/prb_count.patch` (model, RTL and testbench),
 which `make eco-src` applies to a copy under `build/eco/src`. This keeps
 the released design buildable from every later commit without the git
