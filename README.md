@@ -202,7 +202,9 @@ failing self-test. It then writes the sources of change 1 (`make
 eco-src`), runs `signoff run signoff/bfc_slice_eco.toml --only
 lock,design,bench,coverage,mutants,faults` on them and the four-state
 simulation of the changed RTL. The CI run of commit 9c5f670, before change
-1, passed in 816 s.
+1, passed in 816 s; a run of `.ci/run` on a clean clone of b29a3e0 passed in
+1,706 s while ECO and sign-off runs shared the machine (the ECO's part,
+about 7 minutes, is mostly its 312 s of mutants).
 
 `make final` builds the GDS: on 8 threads (release run of 1.1) about 9
 minutes of synthesis, floorplan and placement, 2 of clock tree, 14 of
