@@ -93,21 +93,26 @@ eco-patch: eco-synth final
 	    $(ECO_ORFS) ECO_CONES=$(ECO_RESULTS)/eco_cones.tcl ECO_BASE_CHAINS=$(RESULTS)/scan_chains.txt \
 	        RUN_SCRIPT=flow/eco_patch.tcl RUN_LOG_NAME_STEM=7_1_patch run,7_1_patch.odb)
 
-# Only the nets whose pins changed are routed again. A DRT-1231 stop (a pin
-# without access point) adds the named pin's net and tries again.
-ECO_ROUTE_TRIES = 3
+# Only the nets that are new or gained a pin are routed, in a scratch design
+# where every other net is held as special wiring, and their wires are then
+# copied into the patched database. A session that finds held nets in the
+# way or too close to new cells adds a pin of each to 7_2_access.txt and
+# fails, and the pair runs again with those nets routed too.
+ECO_ROUTE_TRIES = 4
+ECO_ROUTE_ARGS  = ECO_IN=7_1_patch ECO_OUT=7_2_route ECO_NETS=$(ECO_RESULTS)/7_1_patch_nets.txt \
+                  ECO_ACCESS=$(ECO_RESULTS)/7_2_access.txt
 eco-route: eco-patch
-	$(call eco_stage,eco_route,flow/eco_route.tcl,eco_patch,\
+	$(call eco_stage,eco_route,flow/eco_route_scratch.tcl flow/eco_route.tcl,eco_patch,\
 	    : > $(ECO_RESULTS)/7_2_access.txt; routed=0; \
 	    for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
-	        if $(ECO_ORFS) ECO_IN=7_1_patch ECO_OUT=7_2_route ECO_NETS=$(ECO_RESULTS)/7_1_patch_nets.txt \
-	            ECO_ACCESS=$(ECO_RESULTS)/7_2_access.txt RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_route_$$try run; then \
+	        pins=$$(wc -l < $(ECO_RESULTS)/7_2_access.txt); \
+	        if $(ECO_ORFS) $(ECO_ROUTE_ARGS) RUN_SCRIPT=flow/eco_route_scratch.tcl RUN_LOG_NAME_STEM=7_2_scratch_$$try run && \
+	           $(ECO_ORFS) $(ECO_ROUTE_ARGS) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_route_$$try run; then \
 	            routed=1; break; \
 	        fi; \
-	        pins=$$(grep -o 'DRT-1231\] Pin [^ ]* does not' $(ECO_LOGS)/7_2_route_$$try.log | awk '{print $$3}'); \
-	        [ -n "$$pins" ] || { echo "eco-route: try $$try failed without DRT-1231"; break; }; \
-	        echo "eco-route: try $$try stopped on DRT-1231 at $$pins"; \
-	        echo "$$pins" >> $(ECO_RESULTS)/7_2_access.txt; \
+	        added=$$(( $$(wc -l < $(ECO_RESULTS)/7_2_access.txt) - pins )); \
+	        [ $$added -gt 0 ] || { echo "eco-route: try $$try failed with no net added"; break; }; \
+	        echo "eco-route: try $$try added $$added nets to route"; \
 	    done; \
 	    [ $$routed -eq 1 ],7_2_route.odb)
 
@@ -173,8 +178,7 @@ eco-signoff: eco-final
 # Layout picture of the ECO: new cells and rerouted nets highlighted
 eco-picture:
 	mkdir -p $(WORK)/pictures
-	cat $(ECO_RESULTS)/7_1_patch_nets.txt $(ECO_RESULTS)/7_2_access.txt > $(WORK)/pictures/eco_nets.txt
-	ODB=$(ECO_RESULTS)/6_final.odb NETS=$(WORK)/pictures/eco_nets.txt CELLS=$(ECO_RESULTS)/7_1_patch_cells.txt \
+	ODB=$(ECO_RESULTS)/6_final.odb NETS=$(ECO_RESULTS)/7_2_route_nets.txt CELLS=$(ECO_RESULTS)/7_1_patch_cells.txt \
 	    PNG=$(WORK)/pictures/eco_final.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/eco_picture.tcl
 	test -s $(WORK)/pictures/eco_final.png
 

@@ -23,12 +23,17 @@ netlist (BASE.v) already has, and the patch reads that net. Candidates are
 found by simulating both netlists on the same 16,384 random values of their
 register outputs, ports and macro outputs, and each is then proved on every
 value of the leaves that the two nets depend on. A candidate that depends
-on more than 20 leaves is not used. Random values alone matched a net that
+on more than 24 leaves is not used. Random values alone matched a net that
 differs from the new one in a few leaf values, and the sign-off's
 equivalence check failed on u_ibuf.prb. Nets that are 1 or 0 in fewer than
 one value in 64 are not candidates, nor are the base nets listed in
 CRITICAL.txt (flow/eco_slack.tcl), which lie on paths close to the setup
-limit.
+limit. The read data of u_ring.ring_out[7:5] depends on 24 leaves, and
+with a limit of 20 its whole read multiplexer was copied and the base's
+swept.
+
+Trees of copied OR gates are rebuilt so that their latest inputs, by logic
+depth with an input port counting as eight gates, enter the last gate.
 """
 
 import glob
@@ -51,7 +56,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 WIDTH = 16384
 MASK = (1 << WIDTH) - 1
 RARE = WIDTH // 64
-PROOF_LEAVES = 20
+PROOF_LEAVES = 24
 
 
 def register_name(name):
@@ -394,6 +399,111 @@ class Netlist:
         cells[name] = True
 
 
+OR_GATES = {2: "OR2x2_ASAP7_75t_L", 3: "OR3x1_ASAP7_75t_L", 4: "OR4x1_ASAP7_75t_L", 5: "OR5x1_ASAP7_75t_L"}
+OR_PINS = "ABCDE"
+PORT_DEPTH = 8
+
+
+def rebalance(netlist, cells, roots):
+    """Flatten trees of copied OR gates whose inner outputs have one load,
+    and rebuild each so that its latest inputs enter the last gate.
+    Synthesis without input delays put the framing condition that follows
+    smp_valid at the deepest of four ORs. Returns the number of trees."""
+    depth_memo = {}
+
+    def depth(net):
+        net = netlist.through(net)
+        if net in depth_memo:
+            return depth_memo[net]
+        depth_memo[net] = 0
+        leaf = netlist.leaf(net)
+        if leaf is not None:
+            result = PORT_DEPTH if leaf[0] == "port" else 0
+        else:
+            name, _ = netlist.driver[net]
+            master, connections = netlist.cells[name]
+            result = 1 + max((depth(source) for pin, source in connections.items()
+                              if not netlist.is_output(master, pin)), default=0)
+        depth_memo[net] = result
+        return result
+
+    def is_or(name):
+        return name in cells and re.match(r"^OR[2-5]x", netlist.cells[name][0]) is not None
+
+    loads = {}
+    for name in cells:
+        master, connections = netlist.cells[name]
+        for pin, net in connections.items():
+            if not netlist.is_output(master, pin):
+                loads.setdefault(netlist.through(net), []).append(name)
+    for net in roots.values():
+        loads.setdefault(netlist.through(net), []).append("root")
+
+    def inputs_of(name):
+        master, connections = netlist.cells[name]
+        return [connections[pin] for pin in sorted(connections) if not netlist.is_output(master, pin)]
+
+    def output_of(name):
+        master, connections = netlist.cells[name]
+        return next(net for pin, net in connections.items() if netlist.is_output(master, pin))
+
+    def mergeable(net):
+        net = netlist.through(net)
+        if net not in netlist.driver:
+            return None
+        name, _ = netlist.driver[net]
+        if is_or(name) and len(loads.get(net, [])) == 1:
+            return name
+        return None
+
+    def has_or_parent(name):
+        users = loads.get(netlist.through(output_of(name)), [])
+        return len(users) == 1 and users[0] != "root" and is_or(users[0])
+
+    trees = 0
+    for top in [name for name in cells if is_or(name) and not has_or_parent(name)]:
+        members = [top]
+        leaves = []
+        stack = inputs_of(top)
+        while stack:
+            net = stack.pop(0)
+            inner = mergeable(net)
+            if inner is not None:
+                members.append(inner)
+                stack.extend(inputs_of(inner))
+            else:
+                leaves.append(net)
+        if len(members) < 2:
+            continue
+        leaves.sort(key=depth)
+        latest = depth(leaves[-1])
+        late = [net for net in leaves if depth(net) >= latest - 1]
+        early = [net for net in leaves if depth(net) < latest - 1]
+        if not early or len(late) > 3:
+            continue
+        for name in members:
+            del cells[name]
+        out = output_of(top)
+
+        def gate(ins, target=None):
+            number = len([name for name in netlist.cells if name.startswith("balance_")])
+            name = f"balance_{number}"
+            net = target if target is not None else f"balance_net_{number}"
+            connections = {OR_PINS[index]: source for index, source in enumerate(ins)}
+            connections["Y"] = net
+            netlist.cells[name] = (OR_GATES[len(ins)], connections)
+            netlist.driver[net] = (name, "Y")
+            cells[name] = True
+            return net
+
+        while len(early) > 1:
+            early = [gate(early[index:index + 4]) if len(early[index:index + 4]) > 1 else early[index]
+                     for index in range(0, len(early), 4)]
+        gate(early + late, out)
+        trees += 1
+    return trees
+
+
 def main():
     if len(sys.argv) != 8:
         raise SystemExit("usage: eco_cones.py OLD_RTL.json NEW_RTL.json BASE.v NEW.v CRITICAL.txt PATCH.tcl REPORT.txt")
@@ -472,11 +582,11 @@ def main():
         width = 1 << len(leaves)
         patterns = {}
         for bit, leaf in enumerate(leaves):
-            block = (1 << (1 << bit)) - 1
-            period = block << (1 << bit)
-            value = 0
-            for start in range(0, width, 2 << bit):
-                value |= period << start
+            value = ((1 << (1 << bit)) - 1) << (1 << bit)
+            length = 2 << bit
+            while length < width:
+                value |= value << length
+                length *= 2
             patterns[leaf] = value
         one = Simulator(new, table, patterns, width).value(net)
         other = Simulator(old, table, patterns, width).value(base)
@@ -507,6 +617,9 @@ def main():
     for key in added + changed:
         new.cone(points[key], cells, known)
         roots[key] = new.through(points[key])
+
+    # Late inputs of OR trees
+    balanced = rebalance(new, cells, roots)
 
     # Net references for the patch
     internal = {}
@@ -593,6 +706,7 @@ def main():
                      f"through an inverter: {len(inverted)}, candidates not proved: {len(rejected)}\n")
         for net, base in rejected:
             handle.write(f"  {net} against {db_net(base)}\n")
+        handle.write(f"OR trees rebuilt with their late inputs last: {balanced}\n")
         handle.write(f"cells copied: {len(cells)}\n")
         counts = {}
         for name in cells:
@@ -601,7 +715,7 @@ def main():
             handle.write(f"  {master} {count}\n")
     print(f"eco_cones: {len(added)} endpoints added, {len(changed)} changed, {len(cells)} cells copied, "
           f"{len(set(reused.values()))} base nets read in place of their cones, {len(inverted)} through an inverter, "
-          f"{len(rejected)} candidates not proved")
+          f"{len(rejected)} candidates not proved, {balanced} OR trees rebuilt")
 
 
 if __name__ == "__main__":

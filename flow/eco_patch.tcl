@@ -39,11 +39,6 @@ foreach inst [$block getInsts] {
   dict set base_insts [$inst getName] [$inst getPlacementStatus]
 }
 
-# The global router follows every edit from here on and gives the changed
-# and new nets their guides at the end. Started in a later session, it sees
-# no change, and the new nets stayed without guides.
-global_route -start_incremental
-
 # Cells that had no load before the patch, which the sweep leaves alone
 proc unloaded {inst} {
   set outputs 0
@@ -190,6 +185,7 @@ puts "eco_patch: [llength $new_cells] cells added, [llength $new_registers] of t
 # A logic cell of the base whose outputs reach no pin and no port is
 # removed, until none is left.
 set removed {}
+set swept_boxes {}
 while {1} {
   set found {}
   foreach inst [$block getInsts] {
@@ -200,6 +196,8 @@ while {1} {
   if {![llength $found]} break
   foreach inst $found {
     lappend removed [$inst getName]
+    set box [$inst getBBox]
+    lappend swept_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     odb::dbInst_destroy $inst
   }
 }
@@ -389,6 +387,41 @@ foreach entry $sinks {
     [$next getName] [expr {$cost / double($dbu)}]]
 }
 
+# A scan link of a new flop longer than 40 um gets a buffer halfway, since
+# the base flop at either end may not be resized, and a 120 um link from a
+# new flop broke the slew limit.
+proc scan_link {driver load} {
+  set block [ord::get_db_block]
+  set from [centre [[$driver getInst] getBBox]]
+  set to [centre [[$load getInst] getBBox]]
+  if {[span $from $to] < 40 * [$block getDbUnitsPerMicron]} { return }
+  set name eco_scan_buffer_[llength $::scan_buffers]
+  set buffer [odb::dbInst_create $block [eco_master BUFx2_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect [$load getNet]
+  $load disconnect
+  $load connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend ::new_cells $buffer
+  lappend ::scan_buffers $buffer
+}
+
+set scan_buffers {}
+foreach entry $sinks {
+  set inst [lindex $entry 0]
+  set input [$inst findITerm SI]
+  foreach it [[$input getNet] getITerms] {
+    if {[$it isOutputSignal]} { scan_link $it $input }
+  }
+  set output [$inst findITerm QN]
+  foreach it [[$output getNet] getITerms] {
+    if {[$it getMTerm] ne "NULL" && [[$it getMTerm] getName] eq "SI"} { scan_link $output $it }
+  }
+}
+puts "eco_patch: [llength $scan_buffers] scan links buffered"
+
 set path [file join $::env(RESULTS_DIR) scan_chains.txt]
 set channel [open $path w]
 puts $channel "# scan_chains.txt  Scan chains of $::env(DESIGN_NAME) in shift order"
@@ -413,33 +446,77 @@ puts "eco_patch: chain lengths [lmap {chain order} $chains {llength $order}]"
 # Repair of the new logic
 # ----------------------------------------------------------------------------
 
-# The cones come from synthesis without timing repair, and one of them took
-# ten gates from smp_valid, which arrives 376 ps into the cycle, to
-# u_ibuf.prb (-130 ps at SS once routed). The new cells are sized on
-# placement estimates while every base cell and net is held, so that the
-# base is not touched.
+# The cones come from synthesis without timing repair, and the framing cone
+# runs ten gates from smp_valid, which arrives 376 ps into the cycle, to
+# u_ibuf.prb. The new cells and nets are repaired on placement estimates
+# while every base cell and net is held. A new net that drives a base pin is
+# held too, since the resizer stops when it has to buffer in front of a held
+# pin (RSZ-3006, on the scan input that a new flop drives). Pin swaps stay
+# off, because one that reconnects a held net stops it too (ODB-0373).
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+estimate_parasitics -placement
+
+# A base net that the patch reads at three gate inputs or more, or at two on
+# a path under 150 ps of slack, gets one new buffer next to its driver, which
+# takes the new loads. Read directly, a base NAND2x1 drove ten loads at 340 ps of
+# slew and put the framing paths 120 ps over the limit, and its cell may not
+# be resized. The ring-side nets have several nanoseconds to spare, and a
+# buffer there would only add a net to route.
+set splits {}
+foreach net [$block getNets] {
+  if {![dict exists $pins_before [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver ""
+  set loads {}
+  foreach it [$net getITerms] {
+    set inst [$it getInst]
+    if {[$it isOutputSignal]} {
+      set driver $it
+    } elseif {$inst in $new_cells && ![regexp {^SDF} [[$inst getMaster] getName]]} {
+      lappend loads $it
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} continue
+  set slack [get_property [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
+  if {[llength $loads] < 3 && ($slack eq "" || $slack eq "INF" || $slack > 150)} continue
+  set name eco_split_[llength $splits]
+  set buffer [odb::dbInst_create $block [eco_master BUFx2_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach it $loads {
+    $it disconnect
+    $it connect $output
+  }
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  lappend splits $buffer
+}
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 foreach inst $new_cells {
   unset_dont_touch [get_cells -quiet [$inst getName]]
   foreach it [$inst getITerms] {
     set net [$it getNet]
-    if {$net ne "NULL" && ![dict exists $pins_before [$net getName]]} {
+    if {$net eq "NULL" || [dict exists $pins_before [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set base_load 0
+    foreach other [$net getITerms] {
+      if {[dict exists $base_insts [[$other getInst] getName]]} { set base_load 1 }
+    }
+    if {!$base_load && [llength [$net getBTerms]] == 0} {
       unset_dont_touch [get_nets -quiet [$net getName]]
     }
   }
 }
 estimate_parasitics -placement
+puts "eco_patch: [llength $splits] base nets read through a new buffer"
 puts [format "eco_patch: before repair setup WNS %.1f ps, %d slew misses" [worst_slack -max] [sta::max_slew_violation_count]]
-# Sizing only: a buffer in front of a held base pin stops the resizer
-# (RSZ-3006, on the scan input that a new flop drives), and a pin swap
-# that reconnects a held net stops it too (ODB-0373).
-repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
 puts [format "eco_patch: after repair setup WNS %.1f ps, %d slew misses" [worst_slack -max] [sta::max_slew_violation_count]]
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
@@ -457,7 +534,9 @@ puts "eco_patch: [llength $new_cells] new cells after repair"
 # ----------------------------------------------------------------------------
 
 # Fill is taken out and put back. Every base cell is locked, so only the new
-# cells move into free sites.
+# cells move into free sites. The sites of swept cells are blocked, because
+# the nets that only lost pins keep their wires, whose ends still reach
+# those sites.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -466,7 +545,11 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set blockages [lmap box $swept_boxes {odb::dbBlockage_create $block {*}$box}]
 detailed_placement -max_displacement {60 20}
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -478,18 +561,34 @@ global_connect
 # Nets for routing
 # ----------------------------------------------------------------------------
 
+# A base net that only lost pins to the sweep keeps its wire, and only nets
+# that are new or gained a pin are routed again.
 set touched {}
+set kept {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+  set gained 1
+  if {[dict exists $pins_before $name] && [$net getWire] ne "NULL"} {
+    set gained 0
+    foreach pin [net_pins $net] {
+      if {$pin ni [dict get $pins_before $name]} { set gained 1 }
+    }
+  }
+  if {$gained} {
     lappend touched $name
+  } else {
+    lappend kept $name
   }
 }
 set channel [open [file join $::env(RESULTS_DIR) 7_1_patch_nets.txt] w]
 puts $channel [join [lsort $touched] \n]
 close $channel
-puts "eco_patch: [llength $touched] nets changed their pins"
+set channel [open [file join $::env(RESULTS_DIR) 7_1_patch_kept.txt] w]
+puts $channel [join [lsort $kept] \n]
+close $channel
+puts "eco_patch: [llength $touched] nets to route, [llength $kept] nets that only lost pins keep their wires"
 
 # New and swept cells, for the picture and the sign-off's [frozen] table
 set channel [open [file join $::env(RESULTS_DIR) 7_1_patch_cells.txt] w]
@@ -498,8 +597,6 @@ close $channel
 set channel [open [file join $::env(RESULTS_DIR) 7_1_patch_swept.txt] w]
 puts $channel [join [lsort $removed] \n]
 close $channel
-
-global_route -end_incremental
 
 write_db $::env(RESULTS_DIR)/7_1_patch.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/7_1_patch.sdc

@@ -90,23 +90,23 @@ except = [
   "u_ring.cfg_prb_count*", "u_ring.cfg_count_written*", "u_cdc.cfg_prb_count*",
   "u_cdc.cfg_count_written_held*", "u_ibuf.symbol_last*",
   # swept cells: begin
-  "_34777_", "_34778_", "_34781_", "_34782_", "_34783_", "_34789_", "_34795_", "_34796_",
-  "_34797_", "_34798_", "_34799_", "_34800_", "_34808_", "_34809_", "_34810_", "_34811_",
-  "_34816_", "_34817_", "_34818_", "_34819_", "_34820_", "_34821_", "_34822_", "_34823_",
-  "_34825_", "_34826_", "_34827_", "_34828_", "_34829_", "_34830_", "_34835_", "_34836_",
-  "_34837_", "_34838_", "_34840_", "_34841_", "_34842_", "_34843_", "_34845_", "_34846_",
-  "_34847_", "_34849_", "_34850_", "_34852_", "_34853_", "_34854_", "_34855_", "_34856_",
-  "_34857_", "_34862_", "_34863_", "_34864_", "_34865_", "_34866_", "_34867_", "_34868_",
-  "_34869_", "_34870_", "_34871_", "_34872_", "_43279_", "_43280_", "_43281_", "_43282_",
-  "_43283_", "_43284_", "_43285_", "_43286_", "_43287_", "_43288_", "_43290_", "_62461_",
-  "_62462_", "_62463_", "_62464_", "_62465_", "_62466_", "_62747_", "_62748_", "_63135_",
-  "_63136_", "_63137_", "_63138_", "_63139_", "_63140_", "_63141_", "_63142_", "_63143_",
+  "_34808_", "_34809_", "_34810_", "_34811_", "_34816_", "_34817_", "_34818_", "_34819_",
+  "_34820_", "_34821_", "_34822_", "_34823_", "_34825_", "_34826_", "_34827_", "_34828_",
+  "_34829_", "_34830_", "_34835_", "_34836_", "_34837_", "_34838_", "_34840_", "_34841_",
+  "_34842_", "_34843_", "_34845_", "_34846_", "_34847_", "_34849_", "_34850_", "_34852_",
+  "_34853_", "_34854_", "_34855_", "_34856_", "_34857_", "_34862_", "_34863_", "_34864_",
+  "_34865_", "_34866_", "_34867_", "_34868_", "_34869_", "_34870_", "_34871_", "_34872_",
+  "_43279_", "_43280_", "_43281_", "_43282_", "_43283_", "_43284_", "_43285_", "_43286_",
+  "_43287_", "_43288_", "_43290_", "_62461_", "_62462_", "_62463_", "_62464_", "_62465_",
+  "_62466_", "_62747_", "_62748_",
   # swept cells: end
 ]
 reason = "the 22 flops of change 1 are new sinks of the clock nets of their register groups, and the gates that drove only the replaced D inputs are removed; every other base cell keeps its place, and every other clock sink, clock cell and clock wire is the base's"
 
-# Size of the patch: the nets whose wires were routed again, at most 1% of
-# the slice's 43,000 nets, and the cells that the patch and its repair add.
+# Size of the patch: the nets whose wires differ from the base's, at most 1%
+# of the slice's 43,000 nets, and the cells that the patch and its repair
+# add. A new net and a net that the sweep removed count as rerouted, and a
+# base net whose pins changed counts only once its wire changed.
 [[goal]]
 figure = "nets_rerouted"
 max    = 430
