@@ -93,11 +93,16 @@ eco 3 (sign-off)       working   GDS          -8.7       -8.7      -6.8        0
 eco 5 (routed)         b29a3e0   ECO route    -189.1     -2,981.8  +8.3        \-        0       \-
 eco 5 (Vt swaps)       b29a3e0   ECO repair   -120.6     -872.8    +8.3        \-        \-      \-
 eco 5 (sign-off)       b29a3e0   GDS          -121.5     -883.5    +8.3        0         0       5,545.0
+eco 6 (routed)         455c6b9   ECO route    -36.9      -173.5    +8.4        \-        0       \-
+eco 6 (Vt swaps)       455c6b9   ECO repair   -0.7       -0.7      +8.4        \-        \-      \-
+eco 6 (sign-off)       455c6b9   GDS          -1.7       -1.7      +8.4        0         80      5,548.6
 =====================  ========  ===========  =========  ========  ==========  ========  ======  ==========================
 
-The eco rows are the ECO of change 1 on the routed base (runs/eco-1.rst),
+The eco rows are the ECO of change 1 on the routed base (runs/eco-1.rst
+and runs/eco-2.rst),
 run in the working build folder: the route and Vt rows are the flow's
 OpenRCX figures, the sign-off rows the sign-off command's (every group but
 DRC, LVS, the views and the record). Run 3 ran the working copy between
 5fb53ac and b29a3e0, whose cone reuse was not yet proved; its sign-off
-failed equivalence.
+failed equivalence. Run 6's sign-off DRC count is the deck's 28 and the
+routing rules' 52 misses, all on the nets that kept their wires.
