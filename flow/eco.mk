@@ -93,7 +93,7 @@ eco-patch: eco-synth final
 	    $(ECO_ORFS) ECO_CONES=$(ECO_RESULTS)/eco_cones.tcl ECO_BASE_CHAINS=$(RESULTS)/scan_chains.txt \
 	        RUN_SCRIPT=flow/eco_patch.tcl RUN_LOG_NAME_STEM=7_1_patch run,7_1_patch.odb)
 
-# Only the nets that are new or gained a pin are routed, in a scratch design
+# Only the nets whose pins changed are routed, in a scratch design
 # where every other net is held as special wiring, and their wires are then
 # copied into the patched database. A session that finds held nets in the
 # way or too close to new cells adds a pin of each to 7_2_access.txt and
@@ -144,8 +144,11 @@ ECO_VIEWS_ARGS = VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_RESULTS)/6
 eco-views: eco-final
 	$(MAKE) views $(ECO_VIEWS_ARGS)
 
+# The ECO's views go to eco/views; views/ keeps those of the base.
 eco-views-update:
-	$(MAKE) views-update $(ECO_VIEWS_ARGS)
+	@for file in $(VIEWS_COMMITTED); do \
+	    [ -s $(ECO_VIEWS)/$$file ] || { echo "eco-views-update: no $(ECO_VIEWS)/$$file, run make eco-views first"; exit 1; }; \
+	done
 	mkdir -p eco/views
 	cp $(addprefix $(ECO_VIEWS)/,$(VIEWS_COMMITTED)) eco/views/
 

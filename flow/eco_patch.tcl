@@ -3,12 +3,13 @@
 # ============================================================================
 
 # Reads the base's final database, applies the cones that flow/eco_cones.py
-# wrote (ECO_CONES), sweeps the gates left without loads, places the new
-# cells in free sites with every base cell locked, hangs the new flops on
-# their group's clock net and stitches them into the scan chains. The
-# changed nets get global routes. Writes 7_1_patch.odb, the chain
-# description and the list of nets whose pins changed, which the routing
-# stage takes.
+# wrote (ECO_CONES), sweeps the gates left without loads, hangs the new
+# flops on their group's clock net, stitches them into the scan chains,
+# repairs the new logic and places the new cells in free sites that no held
+# wire crosses, with every base cell where it was. Writes 7_1_patch.odb, the
+# chain description and the list of nets whose pins changed
+# (7_1_patch_nets.txt), which the routing stage routes, with those that
+# only lost pins listed again in 7_1_patch_lost.txt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_base.odb 6_base.sdc
@@ -185,7 +186,6 @@ puts "eco_patch: [llength $new_cells] cells added, [llength $new_registers] of t
 # A logic cell of the base whose outputs reach no pin and no port is
 # removed, until none is left.
 set removed {}
-set swept_boxes {}
 while {1} {
   set found {}
   foreach inst [$block getInsts] {
@@ -196,8 +196,6 @@ while {1} {
   if {![llength $found]} break
   foreach inst $found {
     lappend removed [$inst getName]
-    set box [$inst getBBox]
-    lappend swept_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     odb::dbInst_destroy $inst
   }
 }
@@ -530,65 +528,278 @@ foreach inst [$block getInsts] {
 puts "eco_patch: [llength $new_cells] new cells after repair"
 
 # ----------------------------------------------------------------------------
-# Legalisation
-# ----------------------------------------------------------------------------
-
-# Fill is taken out and put back. Every base cell is locked, so only the new
-# cells move into free sites. The sites of swept cells are blocked, because
-# the nets that only lost pins keep their wires, whose ends still reach
-# those sites.
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $base_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set blockages [lmap box $swept_boxes {odb::dbBlockage_create $block {*}$box}]
-detailed_placement -max_displacement {60 20}
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# ----------------------------------------------------------------------------
 # Nets for routing
 # ----------------------------------------------------------------------------
 
-# A base net that only lost pins to the sweep keeps its wire, and only nets
-# that are new or gained a pin are routed again.
+# Every net whose pins changed is routed again: a new net, a base net that
+# gained a pin, and a base net that only lost pins to the sweep, whose old
+# wire would keep dead ends at the swept cells' pins. Run 6 kept those wires,
+# and their ends broke M1 minimum area and, under fill, shorted.
 set touched {}
-set kept {}
+set lost {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
-  set gained 1
-  if {[dict exists $pins_before $name] && [$net getWire] ne "NULL"} {
+  lappend touched $name
+  if {[dict exists $pins_before $name]} {
     set gained 0
     foreach pin [net_pins $net] {
       if {$pin ni [dict get $pins_before $name]} { set gained 1 }
     }
-  }
-  if {$gained} {
-    lappend touched $name
-  } else {
-    lappend kept $name
+    if {!$gained} { lappend lost $name }
   }
 }
+set rerouted [dict create]
+foreach name $touched {
+  dict set rerouted $name 1
+}
+
+# ----------------------------------------------------------------------------
+# Legalisation
+# ----------------------------------------------------------------------------
+
+# Every other net keeps its wire, and the routing stage holds it. A new cell
+# under a held M1 or M2 shape has pins that the router cannot reach, or M2
+# shapes that break spacing against it: in run 6, 57 of the 70 held nets that
+# had to be routed after all had an M2 shape over a new cell. A free site is
+# therefore clean when no held M1 or M2 shape comes within the layer's
+# spacing of it, and each new cell goes to the nearest run of clean free
+# sites (flops first, as their M2 pins and obstructions need it most). Only
+# where no clean run lies within reach does a cell take the nearest free
+# one. This legaliser replaces detailed_placement here, which knows nothing
+# of wires; check_placement then checks the result.
+remove_fillers
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Row segments by their lower edge: {x1 x2 orient}
+set row_segments [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set row_ys [lsort -integer [dict keys $row_segments]]
+
+# Intervals that a new cell may not overlap, by row: cells that stay, hard
+# blockages, and the held shapes widened by their spacing
+set blocked [dict create]
+proc block_interval {y1 y2 x1 x2} {
+  upvar #0 blocked blocked row_ys row_ys row_height row_height
+  set first [lsearch -integer -sorted -bisect $row_ys [expr {$y1 - $row_height + 1}]]
+  if {$first < 0} { set first 0 }
+  for {set i $first} {$i < [llength $row_ys]} {incr i} {
+    set y [lindex $row_ys $i]
+    if {$y >= $y2} break
+    if {$y + $row_height <= $y1} continue
+    dict lappend blocked $y [list $x1 $x2]
+  }
+}
+set moving [dict create]
+foreach inst $new_cells {
+  dict set moving $inst 1
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $moving $inst] || [$inst getPlacementStatus] eq "NONE"} continue
+  set box [$inst getBBox]
+  block_interval [$box yMin] [$box yMax] [$box xMin] [$box xMax]
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  block_interval [$box yMin] [$box yMax] [$box xMin] [$box xMax]
+}
+set dirty [dict create]
+proc dirty_shape {layer x1 y1 x2 y2} {
+  upvar #0 dirty dirty row_ys row_ys row_height row_height clean_layers clean_layers
+  set gap [dict get $clean_layers $layer]
+  set x1 [expr {$x1 - $gap}]
+  set x2 [expr {$x2 + $gap}]
+  set y1 [expr {$y1 - $gap}]
+  set y2 [expr {$y2 + $gap}]
+  set first [lsearch -integer -sorted -bisect $row_ys [expr {$y1 - $row_height + 1}]]
+  if {$first < 0} { set first 0 }
+  for {set i $first} {$i < [llength $row_ys]} {incr i} {
+    set y [lindex $row_ys $i]
+    if {$y >= $y2} break
+    if {$y + $row_height <= $y1} continue
+    dict lappend dirty $y [list $x1 $x2]
+  }
+}
+set clean_layers [dict create]
+foreach name {M1 M2} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  dict set clean_layers $layer [$layer getSpacing]
+}
+set held_shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[dict exists $rerouted [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [$step cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {![dict exists $clean_layers [$box getTechLayer]]} continue
+          dirty_shape [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+          incr held_shapes
+        }
+      } elseif {[dict exists $clean_layers [$shape getTechLayer]]} {
+        dirty_shape [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        incr held_shapes
+      }
+    }
+  }
+}
+
+# Sorted, merged intervals
+proc merge_intervals {intervals} {
+  set out {}
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval x1 x2
+    if {[llength $out] && $x1 <= [lindex $out end 1]} {
+      if {$x2 > [lindex $out end 1]} { lset out end 1 $x2 }
+    } else {
+      lappend out [list $x1 $x2]
+    }
+  }
+  return $out
+}
+foreach y $row_ys {
+  set cells [expr {[dict exists $blocked $y] ? [dict get $blocked $y] : {}}]
+  dict set blocked $y [merge_intervals $cells]
+  set shapes [expr {[dict exists $dirty $y] ? [dict get $dirty $y] : {}}]
+  dict set dirty $y [merge_intervals [concat $cells $shapes]]
+}
+
+# Nearest origin for a cell of width w in row y, near x, outside the row's
+# intervals, or {} when none lies within reach. Returns {cost x}.
+set reach [expr {40 * $dbu}]
+proc nearest_in_row {intervals y x w} {
+  upvar #0 row_segments row_segments site_width site_width reach reach
+  set best {}
+  foreach segment [dict get $row_segments $y] {
+    lassign $segment s1 s2
+    # The window where the cell may go, and the gaps of its intervals
+    set w1 [expr {max($s1, $x - $reach)}]
+    set w2 [expr {min($s2, $x + $reach + $w)}]
+    if {$w2 - $w1 < $w} continue
+    set from $w1
+    set gaps {}
+    set i [lsearch -integer -sorted -index 0 -bisect $intervals $w1]
+    if {$i < 0} { set i 0 }
+    for {} {$i < [llength $intervals]} {incr i} {
+      lassign [lindex $intervals $i] b1 b2
+      if {$b2 <= $w1} continue
+      if {$b1 >= $w2} break
+      if {$b1 > $from} { lappend gaps [list $from $b1] }
+      if {$b2 > $from} { set from $b2 }
+    }
+    if {$from < $w2} { lappend gaps [list $from $w2] }
+    foreach gap $gaps {
+      lassign $gap g1 g2
+      set low [expr {$s1 + (($g1 - $s1 + $site_width - 1) / $site_width) * $site_width}]
+      set high [expr {$s1 + (($g2 - $w - $s1) / $site_width) * $site_width}]
+      if {$high < $low} continue
+      set snapped [expr {$s1 + round(double($x - $s1) / $site_width) * $site_width}]
+      set at [expr {min(max($snapped, $low), $high)}]
+      set cost [expr {abs($at - $x)}]
+      if {$cost <= $reach && ($best eq "" || $cost < [lindex $best 0])} {
+        set best [list $cost $at]
+      }
+    }
+  }
+  return $best
+}
+
+# Nearest place over all rows within reach; kind is dirty (clean sites) or
+# blocked (any free sites)
+proc nearest_place {kind x y w} {
+  upvar #0 row_ys row_ys reach reach
+  set table [set ::$kind]
+  set best {}
+  set centre [lsearch -integer -sorted -bisect $row_ys $y]
+  if {$centre < 0} { set centre 0 }
+  foreach step {1 -1} start [list $centre [expr {$centre - 1}]] {
+    for {set i $start} {$i >= 0 && $i < [llength $row_ys]} {incr i $step} {
+      set row_y [lindex $row_ys $i]
+      set dy [expr {abs($row_y - $y)}]
+      if {$dy > $reach || ($best ne "" && $dy >= [lindex $best 0])} break
+      set found [nearest_in_row [dict get $table $row_y] $row_y $x $w]
+      if {$found eq ""} continue
+      set cost [expr {[lindex $found 0] + $dy}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost [lindex $found 1] $row_y]
+      }
+    }
+  }
+  return $best
+}
+
+proc take_interval {kind y x1 x2} {
+  upvar #0 $kind table
+  dict set table $y [merge_intervals [concat [dict get $table $y] [list [list $x1 $x2]]]]
+}
+
+set order [concat \
+  [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap inst $new_cells {expr {[regexp {^SDF} [[$inst getMaster] getName]] ? $inst : [continue]}}]] \
+  [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lmap inst $new_cells {expr {[regexp {^SDF} [[$inst getMaster] getName]] ? [continue] : $inst}}]]]
+set over_wires {}
+set moved 0
+foreach inst $order {
+  set box [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set x [$box xMin]
+  set y [$box yMin]
+  set place [nearest_place dirty $x $y $width]
+  if {$place eq ""} {
+    set place [nearest_place blocked $x $y $width]
+    lappend over_wires [$inst getName]
+  }
+  if {$place eq ""} {
+    error "eco_patch: no free site within [expr {$reach / $dbu}] um of [$inst getName]"
+  }
+  lassign $place cost at row_y
+  set orient ""
+  foreach segment [dict get $row_segments $row_y] {
+    lassign $segment s1 s2 row_orient
+    if {$at >= $s1 && $at + $width <= $s2} { set orient $row_orient }
+  }
+  $inst setOrient $orient
+  $inst setLocation $at $row_y
+  $inst setPlacementStatus PLACED
+  set box [$inst getBBox]
+  if {[$box xMin] != $at || [$box yMin] != $row_y} {
+    error "eco_patch: [$inst getName] placed at ([$box xMin], [$box yMin]), not ($at, $row_y)"
+  }
+  set moved [expr {$moved + $cost}]
+  take_interval dirty $row_y $at [expr {$at + $width}]
+  take_interval blocked $row_y $at [expr {$at + $width}]
+}
+puts [format "eco_patch: %d held M1 and M2 shapes; %d new cells in clean sites, %d over held wires (%s), %.1f um moved in all" \
+  $held_shapes [expr {[llength $new_cells] - [llength $over_wires]}] [llength $over_wires] [join $over_wires] [expr {$moved / double($dbu)}]]
+check_placement -verbose
+filler_placement $::env(FILL_CELLS)
+global_connect
+
 set channel [open [file join $::env(RESULTS_DIR) 7_1_patch_nets.txt] w]
 puts $channel [join [lsort $touched] \n]
 close $channel
-set channel [open [file join $::env(RESULTS_DIR) 7_1_patch_kept.txt] w]
-puts $channel [join [lsort $kept] \n]
+set channel [open [file join $::env(RESULTS_DIR) 7_1_patch_lost.txt] w]
+puts $channel [join [lsort $lost] \n]
 close $channel
-puts "eco_patch: [llength $touched] nets to route, [llength $kept] nets that only lost pins keep their wires"
+puts "eco_patch: [llength $touched] nets to route, [llength $lost] of them only lost pins to the sweep"
 
 # New and swept cells, for the picture and the sign-off's [frozen] table
 set channel [open [file join $::env(RESULTS_DIR) 7_1_patch_cells.txt] w]

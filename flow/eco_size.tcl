@@ -63,7 +63,8 @@ set ::vt_before [vt_masters]
 # repair_timing -sequence vt_swap stopped with a segmentation fault on this
 # database (SPEF parasitics, OpenROAD 26Q2), so the swap is done here: every
 # LVT cell of the data path of each endpoint below the margin goes to its
-# SLVT twin, and the timing is updated between passes.
+# SLVT twin, as does the register that captures it, and the timing is
+# updated between passes.
 proc vt_twin {ref from to} {
     if {![string match *_ASAP7_75t_$from $ref]} { return "" }
     set twin [regsub "_${from}\$" $ref _$to]
@@ -102,6 +103,13 @@ proc vt_setup_pass {} {
         foreach inst [vt_data_cells $pe] {
             set lib [vt_twin [get_property $inst ref_name] L SL]
             if {$lib ne ""} { dict set cells [get_full_name $inst] $lib }
+        }
+        # The capturing register too, whose setup time falls with the swap.
+        # Its clock pin stays where it is, so the tree keeps its wires.
+        set end [get_cells -quiet -of_objects [$pe pin]]
+        if {$end ne "" && [is_register [get_property $end ref_name]]} {
+            set lib [vt_twin [get_property $end ref_name] L SL]
+            if {$lib ne ""} { dict set cells [get_full_name $end] $lib }
         }
     }
     unset ends
