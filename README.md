@@ -37,11 +37,14 @@ are, so `make final` still builds the database of 1.1, and they add change
 Release 1.2 is **not signed off**. It adds change 1, a PRB count per slice
 (ring register PRB_COUNT, spec section 11 and *bfc_slice interface*), made
 as a functional ECO on the routed database of 1.1 without a new placement
-or clock tree (`flow/eco.mk`, runs/eco-1.rst and runs/eco-2.rst). No
-clean-checkout run of the ECO has been made yet. Its last run in the
-working build (run 6) misses setup by 1.7 ps on one path, DRC, the routing
-rules and LVS on the 13 nets that kept their wires after the sweep, and
-the goal on rerouted nets (467 against 430); see Open items.
+or clock tree (`flow/eco.mk`, runs/eco-1.rst to runs/eco-3.rst). Its last
+run in the working build (run 7 of runs/eco-3.rst, flow of commit 0f30472)
+passed every group of the sign-off command but `rebuilt` and `record`,
+which need a release run: setup +0.27 ps at SS, DRC, routing rules and LVS
+clean, 411 rerouted nets against 430, and every project script passed,
+the clock check at 306 / 56 ps (SS) and 239 / 60 ps (FF). No
+clean-checkout release run of the ECO has been completed yet; see Open
+items.
 
 Release 1.1 changed only the clock tree. Release 1.0 (commit fc2325e)
 passed the sign-off command but missed the project's clock check, 393 / 143
@@ -132,9 +135,9 @@ saving its database:
 | Stage | What it does |
 |---|---|
 | `eco-synth` | Synthesises the changed RTL with the base's settings; its netlist is the equivalence reference |
-| `eco-patch` | Finds the changed register bits on the flattened RTL (36: 22 new flops, `u_ibuf.prb`, `u_ring.ring_out`, `u_ring.cfg_changed`), copies their cones from the new netlist, stopping at base nets of proved equal function, rebuilds copied OR trees with their late inputs last, sweeps the gates left without loads, reads busy base nets through a new buffer, repairs the new cells and nets on placement estimates with the base held, places them with every base cell locked, hangs each new flop on the clock net of a flop of its group beside it and stitches the new flops into the chains, buffering long scan links (`flow/eco_cones.py`, `flow/eco_slack.tcl`, `flow/eco_patch.tcl`) |
-| `eco-route` | Routes the new nets and those that gained a pin in a scratch design where every other net is held as special wiring, and copies their wires into the patched database; held nets in the router's way or too close to a new cell are routed too, and the pair runs again (`flow/eco_route_scratch.tcl`, `flow/eco_route.tcl`) |
-| `eco-repair` | Extracts in a session of its own, then swaps cells between LVT and SLVT with no wire changed (`flow/eco_size.tcl`) |
+| `eco-patch` | Finds the changed register bits on the flattened RTL (36: 22 new flops, `u_ibuf.prb`, `u_ring.ring_out`, `u_ring.cfg_changed`), copies their cones from the new netlist, stopping at base nets of proved equal function, rebuilds copied OR trees with their late inputs last, sweeps the gates left without loads, reads busy base nets through a new buffer, hangs each new flop on the clock net of a flop of its group beside it and stitches the new flops into the chains, buffering long scan links, repairs the new cells and nets on placement estimates with the base held, and places the new cells in free sites that no M1 or M2 wire of an unchanged net comes near, every base cell where it was (`flow/eco_cones.py`, `flow/eco_slack.tcl`, `flow/eco_patch.tcl`) |
+| `eco-route` | Routes every net whose pins changed in a scratch design where every other net is held as special wiring, and copies their wires into the patched database; held nets in the router's way or too close to a new cell would be routed too, and the pair run again (`flow/eco_route_scratch.tcl`, `flow/eco_route.tcl`) |
+| `eco-repair` | Extracts in a session of its own, then swaps cells between LVT and SLVT with no wire changed, the data paths and capturing registers of paths under the margin (`flow/eco_size.tcl`) |
 | `eco-final` | The base's final stage and GDS |
 
 `make eco-signoff` writes the ECO's views, runs `signoff run
@@ -143,30 +146,32 @@ signoff/bfc_slice_eco.toml --record` (the base's locked limits, a
 and added cells, and nine planted faults of the new logic) and the
 project's scripts on the ECO's database.
 
-The last ECO run (run 6 of runs/eco-2.rst, flow of commit 455c6b9,
+The last ECO run (run 7 of runs/eco-3.rst, flow of commit 0f30472,
 working build folder, the sign-off command with every group) gives the
-following figures beside those of the release run of 1.1.
+following figures beside those of the release run of 1.1. It is not a
+release run, so the state column says what run 7 read.
 
-| Figure | Limit or goal | Release 1.1 | ECO run 6 | State of 1.2 |
+| Figure | Limit or goal | Release 1.1 | ECO run 7 | State in run 7 |
 |---|---|---|---|---|
 | Bench, 12 runs (each with its PRB-count case) | all pass | 16 of 16 items | 16 of 16; short_symbol_cycles 4,608 | met |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | met |
-| Mutants | 85% of 30, 70% of 20 | 90%, 80% | 90%, 80% (same survivors) | met |
+| Mutants | 85% of 30, 70% of 20 | 90%, 80% | 90%, 80% | met |
 | Faults of the new logic | each caught | \- | 9 of 9 | met |
 | Equivalence, RTL check, gate-level bench | pass | pass | pass | met |
 | `[frozen]`: ports, pins, outline, placement, clock tree | unchanged | \- | pass (22 new sinks, 67 swept cells listed) | met |
-| Setup at SS | 0 ps | +10.6 ps | -1.7 ps (one endpoint, `smp_valid` to `u_ibuf.prb[4]`) | missed |
-| Hold at FF | 0 ps | +8.4 ps | +8.4 ps | met |
+| Setup at SS | 0 ps | +10.6 ps | +0.27 ps (`smp_valid` to `u_ibuf.prb[4]`) | met, thin |
+| Hold at FF | 0 ps | +8.4 ps | +7.8 ps | met |
 | Signal slew at SS | 0.32 ns | passes | passes (electrical group) | met |
-| Nets rerouted | at most 430 (1% of 43,000) | \- | 467 (401 routed, 67 swept) | missed |
+| Nets rerouted | at most 430 (1% of 43,000) | \- | 411 (344 routed, 67 swept) | met |
 | Cells added | at most 400 | \- | 227 (67 swept) | met |
 | Clock insertion / skew, SS and FF (own script) | 350 / 80 ps | 306 / 56, 239 / 60 ps | 306 / 56, 239 / 60 ps (3,663 sinks) | met |
-| Hold buffers, SLVT (own scripts) | 10%, 28% | 1.70%, 3.01% | 1.69%, 3.07% | met |
+| Hold buffers, SLVT (own scripts) | 10%, 28% | 1.70%, 3.01% | 1.69%, 3.27% | met |
 | Scan shift, floorplan check (own scripts) | pass | pass | 9 chains (455/453/107), pass | met |
-| IR drop, power | 3% | 2.53%, 165.84 mW | 2.53%, 166.06 mW | met |
-| DRC, routing rules | clean | pass | 28 M1 minimum-area misses (deck) and 52 M1 shorts, spacing and area misses (routing rules), all on the 13 nets that kept their wires | missed |
-| LVS | clean | pass | 3 shorts to fill cells on nets that kept their wires | missed |
-| Views | equal to the committed ones | pass | not committed for the ECO | open |
+| IR drop, power | 3% | 2.53%, 165.84 mW | 2.54%, 166.07 mW | met |
+| DRC, routing rules, LVS | clean | pass | pass | met |
+| ECO stages after synthesis, 8 threads | under 1 hour | \- | 19 min (route 11 min, one try) | met |
+| Views | equal to the committed ones | pass | eco/views written from run 7, no release run yet | open |
+| Recorded figures | within 2% of runs/signoff.csv | pass | no recorded run yet | open |
 
 ## Layout of the repository
 
@@ -223,9 +228,9 @@ STAGE=3_place` reports the weight select per bank. Stages rerun only when
 the content of their inputs changes.
 
 `make eco-final` builds the base if needed and runs the ECO of change 1 on
-it. In run 6 of runs/eco-2.rst (working build, 8 threads) the patch took
-3 minutes, the route of the changed nets 54 (four scratch routes with
-their splices, 8 to 19 minutes each), the repair 1 and the final stage 5.
+it. In run 7 of runs/eco-3.rst (working build, 8 threads) the patch took
+3 minutes, the route of the changed nets 11 (one scratch route and its
+splice), the repair 1 and the final stage 3.
 `make eco-signoff` then runs the ECO's sign-off and scripts, `make
 eco-except` writes the swept cells into the ECO's `[frozen]` table after a
 new patch, and `make eco-picture` draws the new cells and rerouted nets.
@@ -237,28 +242,17 @@ For release 1.1, none of the specification's limits is open, and
 
 For release 1.2 (change 1):
 
-- no clean-checkout run of the base, the ECO and its sign-off has been made,
-  so 1.2 has no release run, no recorded sign-off figures and no committed
-  ECO views (`eco/views/`, which `[[rebuilt]]` of the ECO's configuration
-  needs);
-- run 6 (runs/eco-2.rst) misses setup at SS by 1.7 ps on one path
-  (`smp_valid` to `u_ibuf.prb[4]`), LVS by three shorts, the goal on
-  rerouted nets (467 against 430), and DRC and the routing rules on M1 at
-  the same spots as the LVS shorts. The shorts lie between nets that only
-  lost pins to the sweep, which keep their wires, and the fill that is
-  placed over the swept cells' sites; such nets must lose their dead ends
-  or be routed again. The rerouted nets include 70 held nets that lay in
-  the way of, or too close to, new cells (the scan flops have M2 pins and
-  blockages), so the patch stage should legalise new cells in sites that
-  no held M1 or M2 shape crosses. These stand in `signoff/pending` for the
-  ECO's configuration;
-- the ECO's stages took about 63 minutes on 8 threads in run 6, 54 of them
-  in four scratch routes, over the hour asked. Run 6's route stage was
-  stopped in its second try and finished by hand with the stage's
-  commands, after the scratch route got its last step;
-- the router of the scratch design leaves every held wire as it was, and
-  in run 6 the wires of 10 of the 668 clock nets changed, each a net that
-  gained a new flop or lay in the way of a new cell;
+- no clean-checkout run of the base, the ECO and its sign-off has been
+  completed, so 1.2 has no release run and no recorded sign-off figures.
+  The ECO views under `eco/views/` come from run 7 in the working build
+  (runs/eco-3.rst), and `[[rebuilt]]` compares them with those that the
+  release run builds;
+- run 7 meets setup at SS by 0.27 ps on the framing path from `smp_valid`,
+  whose data path and capturing register are all SLVT after the repair
+  stage: no flavour swap is left on it, and more margin would need its
+  cells placed or sized again;
+- the route of run 7 released no held net, and 6 of the 668 clock nets
+  have new wires, each a leaf net that gained a new flop;
 - the three cases of 1.1 that read every ring address (`ring`, `rst_ring`,
   `rst_both`) now expect 0x12 at address 7, which the change defines, so
   they are not byte for byte the tests of 1.1 (doc/verification.rst,
