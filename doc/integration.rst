@@ -64,6 +64,14 @@ returns 16 cycles after it entered, plus any gaps that the master left
 between its bytes. The target sets the done bit and, on a read, replaces the
 data byte. A frame that returns with done clear addressed no slice.
 
+The registers are those of *bfc_slice interface*, section 8.2. The ring
+master writes OFFSET_LO and OFFSET_HI (the slice's first PRB, table above),
+GAIN (the gain shift) and, from release 1.2, PRB_COUNT at address 7 (PRBs
+per symbol, 1 to 18, reset value 18; a write of 0 or of 19 to 255 is
+ignored). It reads SYMBOLS, SATURATED,
+DROPPED_SWAPS and SMP_ERRORS as saturating counters. A slice of release
+1.1 reads 0 at address 7.
+
 A configuration write reaches the core within 48 ``ring_clk`` cycles, and
 the core applies it at the next symbol's first PRB. The ring budgets of
 1.6 ns at input and output each leave 2.4 ns of the 4 ns period inside a

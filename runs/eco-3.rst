@@ -172,3 +172,40 @@ Run 7 was made in the working build folder, not from a clean checkout, so
 it is not a release run. Its views were written (``make eco-views``) and
 committed under eco/views, for the release run to compare; nothing was
 recorded.
+
+Clean-checkout run of 0f30472, not completed
+============================================
+
+A fresh clone of commit 0f30472 with an empty build folder started
+``make eco-signoff`` on 8 threads at 15:43 UTC, to be followed by
+``signoff run signoff/bfc_slice_eco.toml --release`` and ``make
+eco-picture``, as the release run of 1.2. It was stopped by the end of
+the working session, before its sign-off steps, so it is no release run
+and gives no sign-off figures. What it had done by then:
+
+- The base of 1.1 took 4 h 4 min to its final stage (15:44 to 19:50),
+  against about 3 h 5 min for the same stages in the release run of 1.1:
+  global route 18 min (14), detailed route 63 (49), ECO rounds 76 and 70
+  (53 and 53), the other stages as then. Its two ECO rounds read the same
+  figures as that run (``eco: after setup WNS -28.3 ps`` and ``-9.7 ps``,
+  hold +8.1 and +8.4 ps). Its final netlist and DEF equal those of the
+  working build's base, which is the release run of 1.1, byte for byte;
+  the SPEF differs in its date line only.
+- The ECO's synthesis gave the same netlist as run 7's but for the source
+  paths in its attributes (the working build folder is a link). The cones,
+  the lists of new cells, swept cells, nets to route and scan chains of the
+  patch stage equal run 7's; its SDC lists two derate lines of the
+  register file in another order.
+- The scratch route routed the same 344 nets with 0 violations in one
+  try, as in run 7, the Vt swaps changed the same 83 cells, and the ECO's
+  final netlist and DEF equal run 7's byte for byte.
+- The ECO's stages took 21.6 minutes: synthesis 87 s, patch 177 s, route
+  644 s, repair 93 s, final and GDS 298 s.
+- ``make eco-views`` then wrote the LEF and the three Liberty views, which
+  equal the ones committed under eco/views from run 7 (``cmp``), so the
+  sign-off command's ``rebuilt`` group would compare equal files.
+
+The run was in its recorded sign-off step when it was stopped. A release
+run of the same flow from a clean checkout needs about 4 h 5 min for the
+base at this run's pace, 22 minutes for the ECO and about 30 for the
+ECO's sign-off steps, then the ``--release`` run.
