@@ -180,8 +180,8 @@ A fresh clone of commit 0f30472 with an empty build folder started
 ``make eco-signoff`` on 8 threads at 15:43 UTC, to be followed by
 ``signoff run signoff/bfc_slice_eco.toml --release`` and ``make
 eco-picture``, as the release run of 1.2. It was stopped by the end of
-the working session, before its sign-off steps, so it is no release run
-and gives no sign-off figures. What it had done by then:
+the working session after its recorded sign-off run, so it is no release
+run. What it had done by then:
 
 - The base of 1.1 took 4 h 4 min to its final stage (15:44 to 19:50),
   against about 3 h 5 min for the same stages in the release run of 1.1:
@@ -205,7 +205,16 @@ and gives no sign-off figures. What it had done by then:
   equal the ones committed under eco/views from run 7 (``cmp``), so the
   sign-off command's ``rebuilt`` group would compare equal files.
 
-The run was in its recorded sign-off step when it was stopped. A release
+- Its recorded sign-off run (``signoff run signoff/bfc_slice_eco.toml
+  --record``, inside ``make eco-signoff``) ended
+  ``SIGNOFF PASS bfc_slice-eco: 30 passed; not applicable: lock, antenna,
+  levels, record``. The ``lock`` group read ``there is no ../shared/lock,
+  so nothing was compared``: the clone lay in a folder without the
+  specification's lock beside it, so the locked limits were not compared
+  with their source, and the run cannot stand as the release run.
+
+The run was stopped after that step, before the abstract check, the
+project's scripts and the ``--release`` run. A release
 run of the same flow from a clean checkout needs about 4 h 5 min for the
 base at this run's pace, 22 minutes for the ECO and about 30 for the
 ECO's sign-off steps, then the ``--release`` run.

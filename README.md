@@ -45,7 +45,9 @@ clean, 411 rerouted nets against 430, and every project script passed,
 the clock check at 306 / 56 ps (SS) and 239 / 60 ps (FF). No
 clean-checkout release run of the ECO has been completed yet: one of
 commit 0f30472 rebuilt the base and the ECO equal to run 7 (same final
-netlist and DEF, same views) and was stopped in its sign-off step by the
+netlist and DEF, same views), and its recorded sign-off run read SIGNOFF
+PASS (30 groups) but could not compare the locked limits with their
+source, since the clone had none beside it; it was stopped there by the
 end of the working session (runs/eco-3.rst); see Open items.
 
 Release 1.1 changed only the clock tree. Release 1.0 (commit fc2325e)
@@ -249,7 +251,8 @@ For release 1.2 (change 1):
   The ECO views under `eco/views/` come from run 7 in the working build
   (runs/eco-3.rst), and `[[rebuilt]]` compares them with those that the
   release run builds. A clean-checkout run of 0f30472 built views equal to
-  them and was stopped before its sign-off finished; at its pace the
+  them, read SIGNOFF PASS with the lock group not applicable, and was
+  stopped before `--release` and the project's scripts; at its pace the
   release run takes about 5 h (4 h 5 min of it the base);
 - run 7 meets setup at SS by 0.27 ps on the framing path from `smp_valid`,
   whose data path and capturing register are all SLVT after the repair
