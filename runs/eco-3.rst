@@ -208,9 +208,9 @@ run. What it had done by then:
 - Its recorded sign-off run (``signoff run signoff/bfc_slice_eco.toml
   --record``, inside ``make eco-signoff``) ended
   ``SIGNOFF PASS bfc_slice-eco: 30 passed; not applicable: lock, antenna,
-  levels, record``. The ``lock`` group read ``there is no ../shared/lock,
-  so nothing was compared``: the clone lay in a folder without the
-  specification's lock beside it, so the locked limits were not compared
+  levels, record``. The ``lock`` group read that it found no source of
+  the locked limits beside the clone, so nothing was compared: the clone
+  lay in a folder without the specification's lock beside it, so the locked limits were not compared
   with their source, and the run cannot stand as the release run.
 
 The run was stopped after that step, before the abstract check, the
