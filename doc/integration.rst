@@ -136,12 +136,18 @@ abstract SRAM views.
 
 The chip takes the slice through the views that ``make views`` writes into
 ``build/views`` from the routed database. The LEF abstract and the three
-Liberty files are also committed under ``views/``, and sign-off holds them
-equal to the ones just built. Every figure of this section comes from the
-release run of 1.1 (runs/release-1.1.rst), one ``make signoff`` from a
-clean checkout of commit 9c5f670, whose rebuilt views equal the committed
-ones (built by the run of commit 83a356b with the same flow files and
-committed as 36b15c3).
+Liberty files are also committed, and sign-off holds them equal to the ones
+just built: those of release 1.1 under ``views/``, and those of release 1.2
+(change 1, made as an ECO) under ``eco/views/``, which ``make eco-signoff``
+writes into ``build/eco/views`` from the ECO's final database. The ECO left
+the ports, pins, pin order, outline and every cell of 1.1 where they were,
+so the GDS, LEF, pin order and SDC are made the same way for both; the
+netlists, parasitics, Liberty files and clock-tree reports differ. Every
+figure of this section comes from the release run of 1.2
+(runs/release-1.2.rst), one run from a clean checkout of commit 169ce50 that
+built the base of 1.1, the ECO and its views, whose rebuilt views equal the
+committed ones, unless it names release 1.1 (release run of commit 9c5f670,
+runs/release-1.1.rst).
 
 6.1 Contents
 ------------
@@ -240,9 +246,9 @@ as the tool wrote them, without derate, as are the shortest and longest
 tree paths that the ``clk`` and ``ring_clk`` pins carry.
 
 A Liberty arc holds one table, so the view has no earliest clock-to-output.
-With the chip's early derate, its latest arrival reads up to 158.7 ps later
-than the slice's own earliest at SS and 111.8 ps at FF, both in the weight
-group. Hold on paths from the slice's outputs must therefore be checked
+With the chip's early derate, its latest arrival reads up to 160.5 ps later
+than the slice's own earliest at SS and 113.5 ps at FF, both in the weight
+group (1.1: 158.7 and 111.8 ps). Hold on paths from the slice's outputs must therefore be checked
 against the earliest arrivals of section 6.5, not against the view.
 
 6.5 Port arcs
@@ -253,19 +259,20 @@ slice's pin, and hold the time after it. The outputs' figures are arrivals
 after that edge with a load of 4 fF, the latest from the view and the
 earliest from the slice's own timing. Each figure is the largest (the
 earliest for the last column) over the group's bits and both transitions,
-in ps. ``make check-abstract`` found the view's setup, hold and latest
-arrival equal to the slice's within 0.01 ps on all 918 arcs at both
-corners (largest difference 0.00 ps). The following table gives the figures at SS.
+in ps. In the release run of 1.2, ``make check-abstract`` found the view's
+setup, hold and latest arrival equal to the slice's within 0.01 ps on all
+918 arcs at both corners (largest difference 0.00 ps). The following table
+gives the figures of release 1.2 at SS.
 
 ======================================  ============  ======  ======  ======  ========
 Ports                                   Clock         Setup   Hold    Latest  Earliest
 ======================================  ============  ======  ======  ======  ========
-Samples (``smp_*``)                     ``clk``       174.0   221.4   675.4   456.8
-Weights (``wgt_*``)                     ``clk``       42.2    192.8   647.1   424.1
-Beams (``bm_*``)                        ``clk``       106.2   133.8   715.3   332.4
-Scan chains 0 to 7, ``scan_en``         ``clk``       286.8   194.5   568.5   380.5
-Ring (``ring_in*``, ``ring_out*``)      ``ring_clk``  298.9   13.4    368.7   146.1
-Scan chain 8                            ``ring_clk``  51.0    -1.5    233.5   200.0
+Samples (``smp_*``)                     ``clk``       205.0   221.5   677.6   456.9
+Weights (``wgt_*``)                     ``clk``       42.2    192.6   649.3   424.3
+Beams (``bm_*``)                        ``clk``       106.2   133.8   717.4   332.4
+Scan chains 0 to 7, ``scan_en``         ``clk``       287.0   196.5   568.5   382.6
+Ring (``ring_in*``, ``ring_out*``)      ``ring_clk``  353.6   12.9    371.5   146.6
+Scan chain 8                            ``ring_clk``  50.5    -1.0    252.8   214.9
 ======================================  ============  ======  ======  ======  ========
 
 The following table gives the same figures at FF.
@@ -273,13 +280,30 @@ The following table gives the same figures at FF.
 ======================================  ============  ======  ======  ======  ========
 Ports                                   Clock         Setup   Hold    Latest  Earliest
 ======================================  ============  ======  ======  ======  ========
-Samples (``smp_*``)                     ``clk``       59.4    170.5   455.5   292.0
-Weights (``wgt_*``)                     ``clk``       25.0    158.5   440.9   272.3
-Beams (``bm_*``)                        ``clk``       26.1    125.4   469.8   226.3
-Scan chains 0 to 7, ``scan_en``         ``clk``       207.8   155.8   375.9   247.5
-Ring (``ring_in*``, ``ring_out*``)      ``ring_clk``  153.2   21.8    205.3   86.5
-Scan chain 8                            ``ring_clk``  15.5    14.2    133.6   115.7
+Samples (``smp_*``)                     ``clk``       85.3    170.6   457.5   292.0
+Weights (``wgt_*``)                     ``clk``       24.9    158.6   442.9   272.4
+Beams (``bm_*``)                        ``clk``       26.1    125.4   471.7   226.3
+Scan chains 0 to 7, ``scan_en``         ``clk``       209.6   157.6   375.9   249.3
+Ring (``ring_in*``, ``ring_out*``)      ``ring_clk``  167.7   22.1    207.3   86.8
+Scan chain 8                            ``ring_clk``  15.2    14.5    144.9   125.1
 ======================================  ============  ======  ======  ======  ========
+
+Change 1 moved four figures by more than 3 ps. The longest paths behind
+three of them were read with ``report_checks`` on the views of both releases
+at SS. The samples' setup grew from 174.0 to 205.0 ps at SS (59.4 to 85.3 ps
+at FF): its longest path, from ``smp_valid``, now ends at
+``u_ibuf.symbol_last[1]`` through cells that the ECO copied from the new
+netlist, where that of 1.1 ended at ``u_ibuf.ready``. The ring's setup grew
+from 298.9 to 353.6 ps at SS (153.2 to 167.7 ps at FF): the longest path,
+from ``ring_in[2]``, now ends at ``u_ring.cfg_changed`` through copied
+cells, where that of 1.1 ended at ``u_ring.ring_out[2]``. The latest arrival
+of scan chain 8 grew from 233.5 to 252.8 ps at SS (133.6 to 144.9 ps at FF):
+its last flop, ``u_ring.position[1]``, drives five loads where it drove
+four, and its output slew rose from 140 to 167 ps. The chain's earliest
+arrival moved from 200.0 to 214.9 ps at SS (115.7 to 125.1 ps at FF); its
+path was not read. The other figures moved by 2.8 ps at most. The sign-off
+command's timing of the port budgets passes with them
+(runs/release-1.2.rst).
 
 The hold figures of the ``clk`` ports are large because the slice's own
 insertion lies between its pin and its port registers. This is why the
@@ -299,12 +323,15 @@ of 60 ps (``fakeram7_256x256``), 40 ps (``fakeregfile_128x64``) and 30 ps
 (``fakeram7_256x32``), which are estimates too, as are the insertion and
 skew that count them. That report counts from the ``clk`` port driven by the
 constraints' driving cell, as sign-off does, and the Liberty view from a
-sharp edge. On the sign-off parasitics of the release run of 1.1
-(runs/clock_tree_ss.rpt and runs/clock_tree_ff.rpt) the insertion
-and skew of ``clk`` are 306 ps and 56 ps at SS and 239 ps and 60 ps at FF,
-against the limits of 350 ps and 80 ps, and those of ``ring_clk`` 73 ps and
-7 ps at SS. Release 1.0's tree read 393 ps and 143 ps at SS and 297 ps and
-124 ps at FF.
+sharp edge. On the sign-off parasitics of the release run of 1.2
+(runs/clock_tree_1.2_ss.rpt and runs/clock_tree_1.2_ff.rpt), with the 22
+flops that the ECO hung on the leaf nets of their groups (3,663 ``clk``
+sinks in all), the insertion and skew of ``clk`` are 306 ps and 56 ps at
+SS and 239 ps and 60 ps at FF, against the limits of 350 ps and 80 ps,
+and those of ``ring_clk`` 78 ps and 11 ps at SS. Release 1.1
+(runs/clock_tree_ss.rpt and runs/clock_tree_ff.rpt) read the same for
+``clk`` and 73 ps and 7 ps for ``ring_clk``. Release 1.0's tree read 393 ps
+and 143 ps at SS and 297 ps and 124 ps at FF.
 
 7. Pins and port budgets
 ========================
@@ -325,22 +352,28 @@ arrival meets them (section 5).
 The chip grid lands on the slice's M8 and M9 straps, 2 um wide, one per
 rail every 6 um (bfc_slice specification, section 7). With one bump per
 rail every 50 um, each on a 16 um pad over the M9 straps, the static drop of
-the release run of 1.1 is 2.53% on VDD and 1.95% on VSS, against 3% per rail. The
-slice takes the whole budget, since the bumps sit over it.
+the release run of 1.2 is 2.54% on VDD and 1.95% on VSS, against 3% per
+rail (1.1: 2.53% and 1.95%). The slice takes the whole budget, since the
+bumps sit over it.
 
-The release run of 1.1 gives 165.84 mW at TT on the bench's workload (a
-60.3 us run), of which 143.08 mW are the macros as the sign-off counts them
-from their abstract views and the specification's per-macro figures, 7.76
-mW the clock and 2.54 mW leakage. The macro figures and the macro latencies
-of section 6.6 are estimates, because the kit's SRAM views are abstract.
+The release run of 1.2 gives 166.07 mW at TT on the bench's workload (a
+169.6 us run of the changed bench), of which 143.11 mW are the macros as
+the sign-off counts them from their abstract views and the specification's
+per-macro figures, 7.79 mW the clock and 2.54 mW leakage (1.1: 165.84,
+143.08, 7.76 and 2.54 mW on a 60.3 us run). The power of a last slice that
+idles for part of each symbol at fewer than 18 PRBs was not computed. The macro figures and the macro latencies of section 6.6
+are estimates, because the kit's SRAM views are abstract.
 
 9. Open items
 =============
 
-The slice is signed off at release 1.1, commit 9c5f670
-(doc/release-1.1.rst): one ``make signoff`` from a clean checkout passed
-the sign-off command and every project script, the clock check included
-(306 / 56 ps at SS, 239 / 60 ps at FF, against 350 / 80 ps). None of the
-specification's limits is open. Release 1.0 (commit fc2325e) missed the
-clock check and was not signed off. The weaknesses that stand are listed in
-the release note of 1.1, section 5.
+The slice is signed off at release 1.2, commit 169ce50
+(doc/release-1.2.rst): one run from a clean checkout built the base of
+1.1, ran the ECO of change 1 and passed the sign-off command on the ECO's
+configuration, the ``[frozen]`` checks against 1.1 included, and every
+project script, the clock check included (306 / 56 ps at SS, 239 / 60 ps
+at FF, against 350 / 80 ps). None of the specification's limits is open.
+Release 1.1 (commit 9c5f670, doc/release-1.1.rst) stays signed off as its
+base. Release 1.0 (commit fc2325e) missed the clock check and was not
+signed off. The weaknesses that stand are listed in the release notes of
+1.2 and 1.1, section 6 and section 5.

@@ -96,13 +96,23 @@ eco 5 (sign-off)       b29a3e0   GDS          -121.5     -883.5    +8.3        0
 eco 6 (routed)         455c6b9   ECO route    -36.9      -173.5    +8.4        \-        0       \-
 eco 6 (Vt swaps)       455c6b9   ECO repair   -0.7       -0.7      +8.4        \-        \-      \-
 eco 6 (sign-off)       455c6b9   GDS          -1.7       -1.7      +8.4        0         80      5,548.6
+eco 7 (routed)         0f30472   ECO route    -40.7      -169.0    +8.4        \-        0       \-
+eco 7 (Vt swaps)       0f30472   ECO repair   +1.5       0         +7.8        \-        \-      \-
+eco 7 (sign-off)       0f30472   GDS          +0.3       0         +7.8        0         0       5,548.6
+rel. 1.2 (routed)      169ce50   ECO route    -40.7      -169.0    +8.4        \-        0       \-
+rel. 1.2 (Vt swaps)    169ce50   ECO repair   +1.5       0         +7.8        \-        \-      \-
+rel. 1.2 (sign-off)    169ce50   GDS          +0.3       0         +7.8        0         0       5,548.6
 =====================  ========  ===========  =========  ========  ==========  ========  ======  ==========================
 
 The eco rows are the ECO of change 1 on the routed base (runs/eco-1.rst
-and runs/eco-2.rst),
+to runs/eco-3.rst),
 run in the working build folder: the route and Vt rows are the flow's
 OpenRCX figures, the sign-off rows the sign-off command's (every group but
 DRC, LVS, the views and the record). Run 3 ran the working copy between
 5fb53ac and b29a3e0, whose cone reuse was not yet proved; its sign-off
 failed equivalence. Run 6's sign-off DRC count is the deck's 28 and the
-routing rules' 52 misses, all on the nets that kept their wires.
+routing rules' 52 misses, all on the nets that kept their wires. Run 7's
+sign-off row is the sign-off command with every group. The rel. 1.2 rows
+are the release run of 1.2 (runs/release-1.2.rst), a clean checkout of
+169ce50 through ``make eco-signoff`` and ``--release``, SIGNOFF PASS with
+every project script passing; its figures equal run 7's.

@@ -10,45 +10,45 @@ covers 18 PRBs per symbol with 8 lanes, and holds 19 SRAM macros: nine
 banks. A byte-wide register ring on its own 250 MHz clock carries the
 configuration and counters.
 
-![Routed slice](runs/release-1.1.png)
+![Routed slice](runs/release-1.2.png)
 
-The routed slice of the release run of 1.1 (runs/release-1.1.rst, picture
-runs/release-1.1.png): weight banks in four columns at the west and east
-edges, their upper banks turned over, and one at the south centre; sample
-banks centre-west, compressor banks centre-east, logic in the centre. Clock
-buffers, clock gates, branch and tap buffers and clock wires are drawn over
-the placed cells.
+The routed slice of release 1.2, from its release run (runs/release-1.2.rst,
+picture runs/release-1.2.png, `make eco-picture`): the placed cells of 1.1
+with the ECO's new cells and the nets that it routed again drawn over them.
+Weight banks stand in four columns at the west and east edges, their upper
+banks turned over, and one at the south centre; sample banks centre-west,
+compressor banks centre-east, logic in the centre. The picture of the
+release run of 1.1 with its clock tree is runs/release-1.1.png.
 
 ## Status
 
-The slice is **signed off** at release 1.1, commit 9c5f670
-(doc/release-1.1.rst). One `make signoff` from a clean checkout of 9c5f670
-with an empty build folder (runs/release-1.1.rst) passed every step: the
-recorded sign-off run read SIGNOFF PASS (28 groups), the views that it
-built equal the committed ones, and every project script passed, the
-clock check included (306 / 56 ps at SS and 239 / 60 ps at FF against
-350 / 80 ps). `signoff run signoff/bfc_slice.toml --release` at that
-commit then read SIGNOFF PASS (29 groups). The figures of this README come
-from that run unless a row names another. The commits after 9c5f670 leave
-the RTL, the flow's stage inputs and `signoff/bfc_slice.toml` of 1.1 as they
-are, so `make final` still builds the database of 1.1, and they add change
-1 as an ECO (below).
+The slice is **signed off at release 1.2**, commit 169ce50
+(doc/release-1.2.rst). Release 1.2 is release 1.1 with change 1, a PRB
+count per slice (ring register PRB_COUNT, spec section 11 and *bfc_slice
+interface*), made as a functional ECO on the routed database of 1.1
+without a new placement or clock tree (`flow/eco.mk`, runs/eco-1.rst to
+runs/eco-3.rst). One run from a clean checkout of 169ce50 with an empty
+build folder (runs/release-1.2.rst) built the base of 1.1, ran the ECO and
+passed every step of `make eco-signoff`: the recorded sign-off run on the
+ECO's configuration read SIGNOFF PASS (31 groups, the locked limits
+compared and the `[frozen]` checks against the final database of 1.1
+passing), the views that it built equal the committed ones under
+`eco/views`, and every project script passed, the clock check included
+(306 / 56 ps at SS and 239 / 60 ps at FF against 350 / 80 ps, with the 22
+new sinks). `signoff run signoff/bfc_slice_eco.toml --release` at that
+commit then read SIGNOFF PASS (32 groups). The files of 169ce50 outside
+`runs/`, `doc/` and this README are those of 0f30472, and the commits
+after 169ce50 change only `runs/`, `doc/` and this README. The figures of
+the release 1.2 table come from that run.
 
-Release 1.2 is **not signed off**. It adds change 1, a PRB count per slice
-(ring register PRB_COUNT, spec section 11 and *bfc_slice interface*), made
-as a functional ECO on the routed database of 1.1 without a new placement
-or clock tree (`flow/eco.mk`, runs/eco-1.rst to runs/eco-3.rst). Its last
-run in the working build (run 7 of runs/eco-3.rst, flow of commit 0f30472)
-passed every group of the sign-off command but `rebuilt` and `record`,
-which need a release run: setup +0.27 ps at SS, DRC, routing rules and LVS
-clean, 411 rerouted nets against 430, and every project script passed,
-the clock check at 306 / 56 ps (SS) and 239 / 60 ps (FF). No
-clean-checkout release run of the ECO has been completed yet: one of
-commit 0f30472 rebuilt the base and the ECO equal to run 7 (same final
-netlist and DEF, same views), and its recorded sign-off run read SIGNOFF
-PASS (30 groups) but could not compare the locked limits with their
-source, since the clone had none beside it; it was stopped there by the
-end of the working session (runs/eco-3.rst); see Open items.
+Release 1.1 (commit 9c5f670, doc/release-1.1.rst) stays signed off as
+the base of 1.2: `rtl/`, the flow's stage inputs and
+`signoff/bfc_slice.toml` are still those of 1.1, so `make final` builds
+the database of 1.1; the release run of 1.2 rebuilt it with the same final
+netlist and DEF, byte for byte. Its release run (one
+`make signoff` from a clean checkout of 9c5f670, runs/release-1.1.rst)
+read SIGNOFF PASS (28 groups, 29 with `--release`), and its figures are
+those of the targets table below unless a row names another.
 
 Release 1.1 changed only the clock tree. Release 1.0 (commit fc2325e)
 passed the sign-off command but missed the project's clock check, 393 / 143
@@ -83,7 +83,7 @@ views.
 
 The targets table below gives the release run of 1.1 (runs/release-1.1.rst:
 one `make signoff` from a clean checkout of 9c5f670, then `--release` at
-that commit). "Own script" marks the project's checks inside that
+that commit); the table of release 1.2 follows in the next section. "Own script" marks the project's checks inside that
 `make signoff`; the others are the sign-off command's groups.
 
 | Target | Limit | Measured | Run | State |
@@ -150,32 +150,34 @@ signoff/bfc_slice_eco.toml --record` (the base's locked limits, a
 and added cells, and nine planted faults of the new logic) and the
 project's scripts on the ECO's database.
 
-The last ECO run (run 7 of runs/eco-3.rst, flow of commit 0f30472,
-working build folder, the sign-off command with every group) gives the
-following figures beside those of the release run of 1.1. It is not a
-release run, so the state column says what run 7 read.
+The release run of 1.2 (runs/release-1.2.rst: a clean checkout of
+169ce50, `make eco-signoff`, then `--release` at that commit) gives the
+following figures beside those of the release run of 1.1. "Own script"
+marks the project's checks inside `make eco-signoff`; the others are the
+sign-off command's groups on the ECO's configuration.
 
-| Figure | Limit or goal | Release 1.1 | ECO run 7 | State in run 7 |
+| Figure | Limit or goal | Release 1.1 | Release 1.2 | State |
 |---|---|---|---|---|
-| Bench, 12 runs (each with its PRB-count case) | all pass | 16 of 16 items | 16 of 16; short_symbol_cycles 4,608 | met |
+| Whole sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 28 groups (29 with `--release`) | PASS, 31 groups (32 with `--release`) | met |
+| `[frozen]` against 1.1: ports, pins, pin order, outline, placement, clock tree | unchanged | \- | 7 of 7 items (22 new sinks and 67 swept cells listed under `except`) | met |
+| Bench, 12 runs (each with its PRB-count case) | all pass | 16 of 16 items | 16 of 16; cycles per symbol at 3 PRBs 4,608 | met |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | met |
 | Mutants | 85% of 30, 70% of 20 | 90%, 80% | 90%, 80% | met |
 | Faults of the new logic | each caught | \- | 9 of 9 | met |
-| Equivalence, RTL check, gate-level bench | pass | pass | pass | met |
-| `[frozen]`: ports, pins, outline, placement, clock tree | unchanged | \- | pass (22 new sinks, 67 swept cells listed) | met |
+| Equivalence to the new netlist, RTL check, gate-level bench | pass | pass | pass; gate-level 24 of 24 | met |
 | Setup at SS | 0 ps | +10.6 ps | +0.27 ps (`smp_valid` to `u_ibuf.prb[4]`) | met, thin |
 | Hold at FF | 0 ps | +8.4 ps | +7.8 ps | met |
 | Signal slew at SS | 0.32 ns | passes | passes (electrical group) | met |
 | Nets rerouted | at most 430 (1% of 43,000) | \- | 411 (344 routed, 67 swept) | met |
 | Cells added | at most 400 | \- | 227 (67 swept) | met |
-| Clock insertion / skew, SS and FF (own script) | 350 / 80 ps | 306 / 56, 239 / 60 ps | 306 / 56, 239 / 60 ps (3,663 sinks) | met |
+| Clock insertion / skew, SS and FF (own script) | 350 / 80 ps | 306 / 56, 239 / 60 ps | 306 / 56, 239 / 60 ps (3,663 sinks); `ring_clk` 78 / 11 ps at SS | met |
 | Hold buffers, SLVT (own scripts) | 10%, 28% | 1.70%, 3.01% | 1.69%, 3.27% | met |
 | Scan shift, floorplan check (own scripts) | pass | pass | 9 chains (455/453/107), pass | met |
-| IR drop, power | 3% | 2.53%, 165.84 mW | 2.54%, 166.07 mW | met |
+| Static IR drop (assumed bumps), power | 3% per rail | 2.53% / 1.95%, 165.84 mW | 2.54% / 1.95%, 166.07 mW | met |
 | DRC, routing rules, LVS | clean | pass | pass | met |
-| ECO stages after synthesis, 8 threads | under 1 hour | \- | 19 min (route 11 min, one try) | met |
-| Views | equal to the committed ones | pass | eco/views written from run 7, no release run yet | open |
-| Recorded figures | within 2% of runs/signoff.csv | pass | no recorded run yet | open |
+| Liberty abstract against the slice (own script) | within 2 ps | 918 arcs, 0.00 ps | 918 arcs at SS and FF, 0.00 ps | met |
+| Views | equal to the committed ones | pass | pass (`rebuilt`, against `eco/views`) | met |
+| ECO stages after synthesis, 8 threads | under 1 hour | \- | 18.8 min (route 11 min, one try) | met |
 
 ## Layout of the repository
 
@@ -215,9 +217,10 @@ failing self-test. It then writes the sources of change 1 (`make
 eco-src`), runs `signoff run signoff/bfc_slice_eco.toml --only
 lock,design,bench,coverage,mutants,faults` on them and the four-state
 simulation of the changed RTL. The CI run of commit 9c5f670, before change
-1, passed in 816 s; a run of `.ci/run` on a clean clone of b29a3e0 passed in
-1,706 s while ECO and sign-off runs shared the machine (the ECO's part,
-about 7 minutes, is mostly its 312 s of mutants).
+1, passed in 816 s; the CI run of commit 169ce50, with change 1, passed in
+1,662 s, above the 20 minutes that CI aims at (Open items). Its time per
+part is not on record; in a run of `.ci/run` on a clean clone of b29a3e0
+the ECO's part took about 7 minutes, mostly its 312 s of mutants.
 
 `make final` builds the GDS: on 8 threads (release run of 1.1) about 9
 minutes of synthesis, floorplan and placement, 2 of clock tree, 14 of
@@ -232,9 +235,10 @@ STAGE=3_place` reports the weight select per bank. Stages rerun only when
 the content of their inputs changes.
 
 `make eco-final` builds the base if needed and runs the ECO of change 1 on
-it. In run 7 of runs/eco-3.rst (working build, 8 threads) the patch took
-3 minutes, the route of the changed nets 11 (one scratch route and its
-splice), the repair 1 and the final stage 3.
+it. In the release run of 1.2 (runs/release-1.2.rst, 8 threads) the
+ECO's synthesis took 2 minutes, the patch 2.5, the route of the changed
+nets 11 (one scratch route and its splice), the repair 1.3 and the final
+stage 4, after 4 h 24 min for the base from an empty build folder.
 `make eco-signoff` then runs the ECO's sign-off and scripts, `make
 eco-except` writes the swept cells into the ECO's `[frozen]` table after a
 new patch, and `make eco-picture` draws the new cells and rerouted nets.
@@ -244,22 +248,16 @@ new patch, and `make eco-picture` draws the new cells and rerouted nets.
 For release 1.1, none of the specification's limits is open, and
 `signoff/pending` holds no row for `signoff/bfc_slice.toml`.
 
-For release 1.2 (change 1):
+For release 1.2 (change 1), none of the specification's limits is open,
+and `signoff/pending` holds no row for `signoff/bfc_slice_eco.toml`. What
+stands (doc/release-1.2.rst, section 6):
 
-- no clean-checkout run of the base, the ECO and its sign-off has been
-  completed, so 1.2 has no release run and no recorded sign-off figures.
-  The ECO views under `eco/views/` come from run 7 in the working build
-  (runs/eco-3.rst), and `[[rebuilt]]` compares them with those that the
-  release run builds. A clean-checkout run of 0f30472 built views equal to
-  them, read SIGNOFF PASS with the lock group not applicable, and was
-  stopped before `--release` and the project's scripts; at its pace the
-  release run takes about 5 h (4 h 5 min of it the base);
-- run 7 meets setup at SS by 0.27 ps on the framing path from `smp_valid`,
-  whose data path and capturing register are all SLVT after the repair
-  stage: no flavour swap is left on it, and more margin would need its
-  cells placed or sized again;
-- the route of run 7 released no held net, and 6 of the 668 clock nets
-  have new wires, each a leaf net that gained a new flop;
+- setup at SS is met by 0.27 ps on the framing path from `smp_valid` into
+  `u_ibuf.prb[4]`, whose data path and capturing register are all SLVT
+  after the repair stage: no flavour swap is left on it, and more margin
+  would need its cells placed or sized again;
+- 6 of the 668 clock nets have new wires, each a leaf net that gained a
+  new flop; the route released no held net;
 - the three cases of 1.1 that read every ring address (`ring`, `rst_ring`,
   `rst_both`) now expect 0x12 at address 7, which the change defines, so
   they are not byte for byte the tests of 1.1 (doc/verification.rst,
@@ -267,7 +265,12 @@ For release 1.2 (change 1):
 - a metal-only form of the change would need spare cells that the base
   does not hold: 22 scan flops and about 60 gates in each of three groups
   beside the ring node, the crossing and the input buffer
-  (runs/eco-1.rst), to be placed in the block's next full run.
+  (runs/eco-1.rst), to be placed in the block's next full run;
+- the CI run takes about 28 minutes on this machine (1,662 s for 169ce50)
+  against the 20 that it aims at; in the run of b29a3e0 the ECO's mutants
+  were most of its ECO part;
+- a release run rebuilds the base of 1.1 from an empty build folder,
+  which took 4 h 24 min of its 5 h 30 min.
 
 The weaknesses of 1.1 that stand (doc/release-1.1.rst, section 5):
 
