@@ -96,9 +96,9 @@ R15  The 1.6 ratio was applied to the core,    lesser    The core is inset by eq
 R16  One idle cycle at each PRB start gives    lesser    The goal stays. The next PRB starts in    workload         passes
      27,666 cycles per symbol, over the                  the cycle after the previous one ends.
      27,648 goal.
-S1   A slot without uplink samples leaves the  serious   An armed swap is applied at once when no  swap             passes
-     armed swap waiting for an smp_first beat            sample beats are held and no PRB is in
-     with wgt_ready low, so the next set                 progress.
+S1   A slot without uplink samples leaves the  serious   An armed swap is also applied in any      swap             passes
+     armed swap waiting for an smp_first beat            cycle in which no sample beats are held
+     with wgt_ready low, so the next set                 and no PRB is in progress.
      cannot load and the next slot runs on
      the wrong set.
 S2   An asynchronously asserted reset changes  serious   Both resets are synchronized for          rst_core,        passes
@@ -162,7 +162,7 @@ C3   At a count of 1, a misplaced smp_first    serious   The swap passes to the 
      counts the lost symbol, was undecided.
 C4   A 3-PRB symbol with a gap after PRB 0     lesser    Stated for release 1.1 and change 1: a    swap             passes
      and a strobe outside the window in that             strobe outside the window can split a     (swap_prb)
-     gap is applied at once, so PRB 0 uses               symbol between the sets (interface,
+     gap is applied there, so PRB 0 uses                 symbol between the sets (interface,
      the old set and PRBs 1 and 2 the new.               section 4.2).
 C5   Address 7 reads 0x12 where release 1.1    lesser    The claim is limited to the streams and   ring, rst_ring,  passes
      read zero, and a write of 18 to it now              to ring addresses other than 7. The       rst_both

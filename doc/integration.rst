@@ -85,11 +85,12 @@ timed at chip level from the two timing abstracts, with the wire and the
 At power-up both resets are asserted while both clocks run, ``rst_n`` for at
 least 16 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk``
 cycles. After the ring is released the master writes OFFSET_LO, OFFSET_HI and
-GAIN in every slice, and PRB_COUNT in the last slice of the carrier. After its own reset the core waits for the ring's
-configuration and starts no PRB before it arrives, so ``ring_clk`` must run
-and the ring must be out of reset. The weight engine then loads a full set
-and strobes ``wgt_swap``. With no samples held, the swap is applied at once
-and the set becomes active. The FFT stage starts at a symbol boundary with
+GAIN in every slice, and PRB_COUNT in the last slice of the carrier. After
+its own reset the core waits for the ring's configuration and starts no PRB
+before it arrives, so ``ring_clk`` must run and the ring must be out of
+reset. The weight engine then loads a full set and strobes ``wgt_swap``. With
+no samples held, the swap is applied in the cycle after the strobe and the
+set becomes active. The FFT stage starts at a symbol boundary with
 ``smp_first``. Sample beats sent before a set is active are accepted and
 discarded.
 
@@ -110,9 +111,10 @@ other registers are rewritten.
 A set is 4,608 beats and takes at least 4,608 ``clk`` cycles (4.3 us) to
 load. It must be complete before the strobe, or the strobe is dropped and the
 DROPPED_SWAPS counter counts it. The strobe for a slot must arrive after the
-last sample beat of the previous slot has been accepted and before the
-``smp_first`` beat of the slot's first symbol. ``wgt_ready`` stays low from
-the cycle after the strobe until the swap is applied. One strobe can serve all 16 slices only where their windows overlap,
+last sample beat of the previous slot has been accepted and before the cycle
+in which the ``smp_first`` beat of the slot's first symbol is accepted.
+``wgt_ready`` stays low from the cycle after the strobe until the swap is
+applied. One strobe can serve all 16 slices only where their windows overlap,
 that is after the last slice has accepted its last beat and before the first
 slice accepts its next ``smp_first`` beat.
 
@@ -376,4 +378,7 @@ at FF, against 350 / 80 ps). None of the specification's limits is open.
 Release 1.1 (commit 9c5f670, doc/release-1.1.rst) stays signed off as its
 base. Release 1.0 (commit fc2325e) missed the clock check and was not
 signed off. The weaknesses that stand are listed in the release notes of
-1.2 and 1.1, section 6 and section 5.
+1.2 and 1.1, section 6 and section 5. One more was found after the release
+of 1.2: the counter crossing's wait after a ``clk`` reset holds only for
+``ring_clk`` at 80 MHz or faster, which sets the lower end of the range in
+*bfc_slice interface*, sections 1 and 7 (runs/interface-probe.rst).

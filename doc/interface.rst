@@ -27,7 +27,7 @@ Port                    Dir    Width  Function
 ======================  =====  =====  ==========================================
 ``clk``                 in     1      Core clock, 1.0625 GHz
 ``rst_n``               in     1      Reset of the ``clk`` domain, active low
-``ring_clk``            in     1      Ring clock, 250 MHz, asynchronous to ``clk``
+``ring_clk``            in     1      Ring clock, 80 to 250 MHz, asynchronous to ``clk``
 ``ring_rst_n``          in     1      Reset of the ``ring_clk`` domain, active low
 ``test_mode``           in     1      Static; 1 bypasses the reset synchronizers
 ``scan_en``             in     1      Scan shift enable; SE of every clock gate
@@ -56,10 +56,13 @@ Port                    Dir    Width  Function
 
 The three streams use valid/ready handshakes. A beat is transferred in a
 cycle in which valid and ready are both high at the rising edge of ``clk``.
-Once ``bm_valid`` is high, ``bm_data`` and ``bm_last`` hold until the beat is
+The FFT stage and the weight engine may lower ``smp_valid`` or ``wgt_valid``,
+or change the beat, in any cycle before the beat is transferred. Once
+``bm_valid`` is high, ``bm_data`` and ``bm_last`` hold until the beat is
 transferred. The slice's ready outputs do not depend combinationally on its
-valid inputs. ``wgt_swap`` is sampled in every cycle, independent of
-``wgt_valid`` and ``wgt_ready``.
+valid inputs, and ``bm_valid``, ``bm_data`` and ``bm_last`` do not depend
+combinationally on ``bm_ready``. ``wgt_swap`` is sampled in every cycle,
+independent of ``wgt_valid`` and ``wgt_ready``.
 
 2. Data formats
 ===============
@@ -150,10 +153,13 @@ the strobe is dropped and the dropped-swap counter counts it. ``wgt_ready``
 is low from the cycle after an arming strobe until the swap is applied, and high
 otherwise outside reset. An armed swap is applied at the start of the first
 PRB of the first symbol whose ``smp_first`` beat is accepted after the strobe
-cycle. When the slice holds no sample beats and no PRB is in progress, an armed
-swap is applied at once instead, so a slot without samples does not block the
-next set. When a swap is applied the sets exchange roles, and the new inactive
-set is empty.
+cycle. It is also applied in any cycle in which the slice holds no sample
+beats and no PRB is in progress, so a slot without samples does not block the
+next set. With the strobe in cycle ``t`` on such a slice, the swap is applied
+in cycle ``t+1``, so ``wgt_ready`` is low in cycle ``t+1`` and high from cycle
+``t+2``. A strobe in the cycle of an accepted ``smp_first`` beat is a case of
+section 4.3. When a swap is applied the sets exchange roles, and the new
+inactive set is empty.
 
 The symbol that an armed swap binds to carries it until its first PRB starts.
 If that symbol's first PRB is discarded by a protocol error (section 5), the
@@ -167,12 +173,11 @@ symbol leads to it.
 The strobe for a slot must arrive after the last beat of the previous slot's
 last symbol has been accepted, and before the cycle in which the ``smp_first``
 beat of the slot's first symbol is accepted. The slot's first symbol then uses
-the new set. A strobe in the same cycle as that ``smp_first`` beat binds to the
-following symbol. A strobe outside the window is still acted on by the rules
-above, and its symbol may then use either set. Where the sender leaves a gap
-between the PRBs of a symbol, so that the slice holds no beats and runs no PRB,
-such a strobe is applied at once, and the symbol's earlier PRBs use the old set
-and its later PRBs the new one.
+the new set. A strobe outside the window is still acted on by the rules of
+sections 4.1 and 4.3, and its symbol may then use either set. Where the sender
+leaves a gap between the PRBs of a symbol, so that the slice holds no beats and
+runs no PRB, the swap of such a strobe is applied in the gap, and the symbol's
+earlier PRBs use the old set and its later PRBs the new one.
 
 4.3 Requests that meet
 ----------------------
@@ -192,6 +197,10 @@ Strobe with the set's 4,608th beat      The set is not yet complete, so the stro
                                         is dropped and counted. The beat completes
                                         the set.
 Strobe while a swap is armed            Dropped and counted; the armed swap stays.
+Strobe and an accepted ``smp_first``    The strobe binds to the following symbol,
+beat in one cycle                       also when the slice held nothing before
+                                        the beat. With no set active, the beat's
+                                        symbol is discarded.
 ``wgt_first`` while a set is complete   The complete set is restarted.
 Weight read and write on bank 4         Bank 4 holds the end of set 0 and the
                                         start of set 1. Reads and writes use
@@ -256,13 +265,23 @@ Sender 3 PRBs, ``N`` = 18          PRBs 0 to 2 are processed. The next
 6. Throughput and timing
 ========================
 
-A PRB takes exactly 1,536 cycles of the combiner. The slice starts a PRB when
-its 192 beats are held and the compressor bank that it will fill is empty,
-and it starts the next PRB in the cycle after the previous one ends. A symbol
-of ``N`` PRBs sends ``16 N`` beam records. At full rate the first beam beats of
-two consecutive symbols are ``1,536 N`` cycles apart. The slice holds two PRBs
-of samples. It accepts one sample beat, one weight beat and sends one beam
-beat per cycle at most.
+A PRB takes exactly 1,536 cycles of the combiner, and it can start only in one
+cycle of every four, set by the four-cycle weight frame. The slice starts a PRB
+in the first such cycle once its 192 beats are held and the compressor bank
+that it will fill is empty, so an idle slice waits up to three cycles. It
+starts the next PRB in the cycle after the previous one ends, so PRBs held
+back to back start exactly 1,536 cycles apart. On an idle slice with
+``bm_ready`` high, the first beam beat of a PRB is presented 1,565 to 1,568
+cycles after its last sample beat, depending on the frame phase. The first
+beam beats of symbols sent one symbol period apart are therefore that period
+apart within three cycles. A symbol of ``N`` PRBs sends ``16 N`` beam records.
+At full rate the first beam beats of two consecutive symbols are ``1,536 N``
+cycles apart.
+
+The slice holds two PRBs of samples. Outside reset, ``smp_ready`` is low only
+while two complete PRBs are held, until the first of them has finished its
+1,536 cycles. The slice accepts one sample beat, one weight beat and sends one
+beam beat per cycle at most.
 
 The following table gives the symbol at a few PRB counts, against the symbol
 period of 37,946 cycles. After its last PRB the slice is idle, with its
@@ -296,9 +315,15 @@ The following table gives the minimum reset lengths.
 ===============  ==========================  ==============================
 Reset            Minimum length              Other clock
 ===============  ==========================  ==============================
-``rst_n``        16 cycles of ``clk``        not needed during reset
-``ring_rst_n``   4 cycles of ``ring_clk``    not needed during reset
+``rst_n``        16 cycles of ``clk``        may stop, and runs again
+                                             before ``rst_n`` rises
+``ring_rst_n``   4 cycles of ``ring_clk``    may stop, and runs again
+                                             before ``ring_rst_n`` rises
 ===============  ==========================  ==============================
+
+The minimum length of ``rst_n`` needs ``ring_clk`` at 80 MHz or faster. The
+core raises its first counter request 15 cycles after its reset ends, and the
+ring domain must have answered a request that the reset cut short before then.
 
 The following table says what each internal reset does.
 
@@ -319,11 +344,13 @@ Reset                    Effect
                          unchanged. Counter copies refresh from the core.
 =======================  ====================================================
 
-In the first cycle after its internal reset ends, ``smp_ready`` and
-``wgt_ready`` are high and a beat in that cycle is accepted. A reset of one
-domain alone leaves the other domain running. The first PRB after a ``clk``
-domain reset needs the configuration from the ring domain, so ``ring_clk``
-must run and ``ring_rst_n`` must be released by then.
+In the first cycle after the ``clk`` domain's internal reset ends,
+``smp_ready`` and ``wgt_ready`` are high and a beat in that cycle is accepted.
+A ring byte in the first ``ring_clk`` cycle after the ring domain's internal
+reset ends is processed. A reset of one domain alone leaves the other domain
+running. The first PRB after a ``clk`` domain reset needs the configuration
+from the ring domain, so ``ring_clk`` must run and ``ring_rst_n`` must be
+released by then.
 
 After a ring-only reset the ring registers read their reset values while the
 core keeps its copy. The next GAIN write, committed OFFSET_HI write or accepted
@@ -370,11 +397,13 @@ cut short, and framing recovers at the next first-marked byte.
 -------------
 
 The following table lists the ring registers. Reserved addresses read as zero
-and ignore writes. Counters saturate at 255, ignore writes and clear only on a
-``clk`` domain reset. They count in the ``clk`` domain, and a read returns a
-copy at most 16 ``ring_clk`` cycles old. While the ``clk`` domain is in reset
-the copy holds its last value, and it shows the cleared counters within 16
-``ring_clk`` cycles after that reset ends.
+and ignore writes, and bits that a register does not use read as zero.
+Counters saturate at 255, ignore writes and clear only on a ``clk`` domain
+reset. They count in the ``clk`` domain, a protocol error or a dropped strobe
+within two cycles of it, and a read returns a copy at most 16 ``ring_clk``
+cycles old. While the ``clk`` domain is in reset the copy holds its last
+value, and it shows the cleared counters within 16 ``ring_clk`` cycles after
+that reset ends.
 
 =======  ==============  ======  =====  =========================================
 Addr     Name            Access  Reset  Function

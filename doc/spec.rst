@@ -173,9 +173,11 @@ reads and 64 beats, well inside its 1,536 cycles.
 Inside a PRB nothing stalls, so the data path carries a valid bit and has no
 stall enable. The sequencer starts a PRB when a weight set is active, the
 configuration has arrived since the last ``clk`` reset, the PRB's 192 sample
-beats are held and the compressor bank that it will fill is empty. The next
-PRB starts in the cycle after the last cycle of the previous one, to hold
-exactly 1,536 cycles per PRB. At a symbol's first PRB the sequencer samples
+beats are held and the compressor bank that it will fill is empty. It starts
+it only in frame phase 2, so that its weight reads fall in phase 0
+(section 3.2), and an idle sequencer waits up to three cycles for that phase.
+The next PRB starts in the cycle after the last cycle of the previous one,
+which is in phase 2 again, to hold exactly 1,536 cycles per PRB. At a symbol's first PRB the sequencer samples
 the gain shift and offset and applies an armed swap if the symbol's first beat
 carries the swap tag, which the input buffer sets as given in *bfc_slice
 interface*, section 4.1. The gain shift then travels with the valid bit to the

@@ -15,7 +15,9 @@ case generator writes the stimulus, command list, ring program and expected
 records of each run into ``tests/cases/``, and the testbench reads them at
 the start of the run. Stream inputs are driven at the falling edge of ``clk``
 and checked at the rising edge. ``ring_clk`` runs at 4.0 ns and drifts in
-phase against ``clk``, so the crossings meet every phase within a run.
+phase against ``clk``, so the crossings meet every phase within a run. No run
+uses a slower ``ring_clk``, so the lower end of its range (interface, section
+1) rests on a simulation probe of the crossings (runs/interface-probe.rst).
 
 The following table lists the runs. Together they take 10.2 s of simulation
 in Verilator. ``+verilator+rand+reset+2`` starts a run from random flop and

@@ -18,7 +18,8 @@ clean-checkout run of release 1.0 (runs/release.rst), which read SIGNOFF
 PASS. A trial tree with script-placed taps (runs/trial-tap-tree.rst) was
 judged on global-route estimates only and has no row. Nor has runs/trial-eco-giveback.rst, which
 splits the ECO rounds' setup give-back by cause on the run of 83a356b
-without routing. The tap-tree rows are
+without routing. Nor has runs/interface-probe.rst, a
+simulation probe of port timing behind the interface's rules of release 1.2. The tap-tree rows are
 the flow run of release 1.1's tree (runs/tap-tree.rst) in the working build
 folder; their setup figures time ``scan_en`` as a free input. The cand.
 rows are the clean-checkout runs of runs/candidate-1.1.rst: j stopped in

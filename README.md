@@ -7,7 +7,7 @@ conjugate weights (8-bit I/Q) chosen per PRB and sums them into 16 beams,
 which leave as block floating point records. It runs at 1.0625 GHz (941 ps),
 covers 18 PRBs per symbol with 8 lanes, and holds 19 SRAM macros: nine
 256x256 weight banks, eight 128x64 sample banks and two 256x32 compressor
-banks. A byte-wide register ring on its own 250 MHz clock carries the
+banks. A byte-wide register ring on its own clock (up to 250 MHz) carries the
 configuration and counters.
 
 ![Routed slice](runs/release-1.2.png)
@@ -271,6 +271,14 @@ stands (doc/release-1.2.rst, section 6):
   were most of its ECO part;
 - a release run rebuilds the base of 1.1 from an empty build folder,
   which took 4 h 24 min of its 5 h 30 min.
+- after a `clk` reset the counter crossing waits 15 cycles before its
+  first request, which is long enough only for `ring_clk` at 80 MHz or
+  faster. The interface gives `ring_clk` as 80 to 250 MHz and asks a
+  stopped clock to run again before the other domain's reset input rises.
+  Below 80 MHz a minimum-length `clk` reset can leave a mixed counter copy
+  until the next refresh (runs/interface-probe.rst). No testbench run uses
+  a slower `ring_clk`, and the rule for stopped clocks rests on reading
+  `bfc_cdc` only.
 
 The weaknesses of 1.1 that stand (doc/release-1.1.rst, section 5):
 
