@@ -153,9 +153,9 @@ the strobe is dropped and the dropped-swap counter counts it. ``wgt_ready``
 is low from the cycle after an arming strobe until the swap is applied, and high
 otherwise outside reset. An armed swap is applied at the start of the first
 PRB of the first symbol whose ``smp_first`` beat is accepted after the strobe
-cycle. It is also applied in any cycle in which the slice holds no sample
-beats and no PRB is in progress, so a slot without samples does not block the
-next set. With the strobe in cycle ``t`` on such a slice, the swap is applied
+cycle. An armed swap is also applied in any cycle in which the slice holds no
+sample beats and no PRB is in progress, so a slot without samples does not
+block the next set. With the strobe in cycle ``t`` on such a slice, the swap is applied
 in cycle ``t+1``, so ``wgt_ready`` is low in cycle ``t+1`` and high from cycle
 ``t+2``. A strobe in the cycle of an accepted ``smp_first`` beat is a case of
 section 4.3. When a swap is applied the sets exchange roles, and the new
