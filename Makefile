@@ -130,9 +130,9 @@ ci:
 	    MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 	$(MAKE) floorplan-selftest
 	$(MAKE) scan-shift scan-selftest
-	$(MAKE) eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults
-	RTL_DIR=$(ECO_SRC)/rtl WORK_DIR=build/eco/checks/fourstate scripts/fourstate.sh
+	$(MAKE) crossing-src
+	signoff run signoff/bfc_slice_crossing.toml --only lock,design,bench,coverage,mutants,faults
+	RTL_DIR=build/crossing/src/rtl WORK_DIR=build/crossing/checks/fourstate scripts/fourstate.sh
 
 # The floorplan check must fail on a database broken on purpose.
 .PHONY: floorplan-selftest

@@ -2,19 +2,38 @@
 # eco.mk  Functional ECO on the routed database of the base
 # ============================================================================
 
-# Included by the Makefile, from the repository root. The base is the slice
-# that rtl/ and the flow above build (6_final.odb of the base variant). The
-# change lies in eco/*.patch, which is applied to a copy of the sources under
-# build/eco/src; the ECO runs as stages of the eco variant, each saving its
-# database, and each runs again only when the content of its inputs changed.
+# Included by the Makefile, from the repository root. ECO 1 (change 1) is
+# patched into the slice that rtl/ and the flow above build (6_final.odb of
+# the base variant). ECO 2 (the reset mend of the crossings) is patched into
+# the final database of ECO 1. Each ECO's sources are the repository's with
+# its patches applied, in a copy under build/NAME/src; it runs as stages of
+# its own flow variant, each saving its database, and each runs again only
+# when the content of its inputs changed.
+#
+# The variables below describe ECO 1. The crossing-* targets run the same
+# targets again with the values of CROSSING_VARS on make's command line.
 
-ECO_SRC      = build/eco/src
-ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
-ECO_RESULTS  = $(WORK)/results/asap7/bfc_slice/eco
-ECO_LOGS     = $(WORK)/logs/asap7/bfc_slice/eco
-ECO_REPORTS  = $(WORK)/reports/asap7/bfc_slice/eco
-ECO_ORFS     = $(ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(DONT_USE)'
-ECO_CONFIG   = signoff/bfc_slice_eco.toml
+ECO_NAME         = eco
+ECO_DIR          = eco
+ECO_PATCHES      = eco/prb_count.patch
+ECO_CONFIG       = signoff/bfc_slice_eco.toml
+ECO_SIGNOFF_NAME = bfc_slice-eco
+ECO_BASE_VARIANT = base
+ECO_BASE_RTL     = $(RTL)
+ECO_BASE_STAMP   = $(STAMPS)/final.sum
+ECO_BASE_TARGET  = final
+
+ECO_SRC          = build/$(ECO_NAME)/src
+ECO_RESULTS      = $(WORK)/results/asap7/bfc_slice/$(ECO_NAME)
+ECO_LOGS         = $(WORK)/logs/asap7/bfc_slice/$(ECO_NAME)
+ECO_REPORTS      = $(WORK)/reports/asap7/bfc_slice/$(ECO_NAME)
+ECO_BASE_RESULTS = $(WORK)/results/asap7/bfc_slice/$(ECO_BASE_VARIANT)
+ECO_ORFS         = $(ORFS) FLOW_VARIANT=$(ECO_NAME) DONT_USE_CELLS='$(DONT_USE)'
+
+CROSSING_VARS = ECO_NAME=crossing ECO_DIR=eco/crossing ECO_PATCHES='eco/prb_count.patch eco/crossing.patch' \
+            ECO_CONFIG=signoff/bfc_slice_crossing.toml ECO_SIGNOFF_NAME=bfc_slice-crossing ECO_BASE_VARIANT=eco \
+            ECO_BASE_RTL='$$(sort $$(wildcard build/eco/src/rtl/*.sv))' ECO_BASE_STAMP='$$(STAMPS)/eco_final.sum' \
+            ECO_BASE_TARGET=
 
 .PHONY: eco-src eco-synth eco-patch eco-route eco-repair eco-final eco-signoff eco-except
 
@@ -68,7 +87,7 @@ ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 # Synthesis of the changed RTL, with the base's settings. Its netlist is the
 # equivalence reference of the ECO.
 eco-synth: eco-src
-	$(call eco_stage,eco_synth,$(ECO_RTL) $(FUNC_SDC) $(SETTINGS),,$(ECO_ORFS) VERILOG_FILES='$(ECO_RTL)' DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth do-yosys-canonicalize do-yosys do-1_synth,1_2_yosys.v)
+	$(call eco_stage,$(ECO_NAME)_synth,$(ECO_RTL) $(FUNC_SDC) $(SETTINGS),,$(ECO_ORFS) VERILOG_FILES='$(ECO_RTL)' DONT_USE_CELLS='$(SYNTH_DONT_USE)' clean_synth do-yosys-canonicalize do-yosys do-1_synth,1_2_yosys.v)
 
 # Flattened word-level RTL, on which eco_cones.py finds the changed registers
 #   $(1) RTL files  $(2) JSON written
@@ -80,17 +99,18 @@ endef
 
 # The cones of the changed registers, copied into the base's final database.
 # eco_cones.py reads the base's final netlist, whose nets the cones may reuse.
-eco-patch: eco-synth final
-	$(call eco_stage,eco_patch,flow/eco_cones.py flow/eco_slack.tcl flow/eco_patch.tcl $(RTL) $(STAMPS)/final.sum,eco_synth,\
+eco-patch: eco-synth $(ECO_BASE_TARGET)
+	$(call eco_stage,$(ECO_NAME)_patch,flow/eco_cones.py flow/eco_slack.tcl flow/eco_patch.tcl $(ECO_BASE_RTL) $(ECO_BASE_STAMP),$(ECO_NAME)_synth,\
 	    mkdir -p $(ECO_REPORTS) && \
-	    $(call eco_rtl_json,$(RTL),$(ECO_RESULTS)/base_rtl.json) && \
+	    $(call eco_rtl_json,$(ECO_BASE_RTL),$(ECO_RESULTS)/base_rtl.json) && \
 	    $(call eco_rtl_json,$(ECO_RTL),$(ECO_RESULTS)/eco_rtl.json) && \
-	    cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_base.odb && cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_base.sdc && \
-	    $(ORFS) DONT_USE_CELLS='$(DONT_USE)' FUNC_SDC=$(FUNC_SDC) ECO_SLACK_MARGIN=40 ECO_CRITICAL=$(ECO_RESULTS)/base_critical.txt \
-	        RUN_SCRIPT=flow/eco_slack.tcl RUN_LOG_NAME_STEM=eco_slack run > $(ECO_LOGS)/7_0_slack.log 2>&1 && \
-	    python3 flow/eco_cones.py $(ECO_RESULTS)/base_rtl.json $(ECO_RESULTS)/eco_rtl.json $(RESULTS)/6_final.v \
+	    cp $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_base.odb && cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_base.sdc && \
+	    $(ORFS) FLOW_VARIANT=$(ECO_BASE_VARIANT) DONT_USE_CELLS='$(DONT_USE)' FUNC_SDC=$(FUNC_SDC) ECO_SLACK_MARGIN=40 \
+	        ECO_CRITICAL=$(ECO_RESULTS)/base_critical.txt RUN_SCRIPT=flow/eco_slack.tcl RUN_LOG_NAME_STEM=eco_slack run \
+	        > $(ECO_LOGS)/7_0_slack.log 2>&1 && \
+	    python3 flow/eco_cones.py $(ECO_RESULTS)/base_rtl.json $(ECO_RESULTS)/eco_rtl.json $(ECO_BASE_RESULTS)/6_final.v \
 	        $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/base_critical.txt $(ECO_RESULTS)/eco_cones.tcl $(ECO_REPORTS)/eco_cones.txt && \
-	    $(ECO_ORFS) ECO_CONES=$(ECO_RESULTS)/eco_cones.tcl ECO_BASE_CHAINS=$(RESULTS)/scan_chains.txt \
+	    $(ECO_ORFS) ECO_CONES=$(ECO_RESULTS)/eco_cones.tcl ECO_BASE_CHAINS=$(ECO_BASE_RESULTS)/scan_chains.txt \
 	        RUN_SCRIPT=flow/eco_patch.tcl RUN_LOG_NAME_STEM=7_1_patch run,7_1_patch.odb)
 
 # Only the nets whose pins changed are routed, in a scratch design
@@ -102,7 +122,7 @@ ECO_ROUTE_TRIES = 4
 ECO_ROUTE_ARGS  = ECO_IN=7_1_patch ECO_OUT=7_2_route ECO_NETS=$(ECO_RESULTS)/7_1_patch_nets.txt \
                   ECO_ACCESS=$(ECO_RESULTS)/7_2_access.txt
 eco-route: eco-patch
-	$(call eco_stage,eco_route,flow/eco_route_scratch.tcl flow/eco_route.tcl,eco_patch,\
+	$(call eco_stage,$(ECO_NAME)_route,flow/eco_route_scratch.tcl flow/eco_route.tcl,$(ECO_NAME)_patch,\
 	    : > $(ECO_RESULTS)/7_2_access.txt; routed=0; \
 	    for try in $$(seq 1 $(ECO_ROUTE_TRIES)); do \
 	        pins=$$(wc -l < $(ECO_RESULTS)/7_2_access.txt); \
@@ -118,7 +138,7 @@ eco-route: eco-patch
 
 # Repair on parasitics extracted in a session of their own, by flavour swaps
 eco-repair: eco-route
-	$(call eco_stage,eco_repair,flow/eco_size.tcl scripts/views/extract.tcl,eco_route,\
+	$(call eco_stage,$(ECO_NAME)_repair,flow/eco_size.tcl scripts/views/extract.tcl,$(ECO_NAME)_route,\
 	    ODB=$(ECO_RESULTS)/7_2_route.odb OUT=$(ECO_RESULTS)/7_2_route.spef \
 	        openroad -exit -no_init -threads 8 scripts/views/extract.tcl > $(ECO_LOGS)/7_3_extract.log 2>&1 && \
 	    $(ECO_ORFS) ECO_IN=7_2_route ECO_OUT=7_3_size ECO_SPEF=$(ECO_RESULTS)/7_2_route.spef \
@@ -126,7 +146,7 @@ eco-repair: eco-route
 
 # The final stage and GDS of the base's flow, on the repaired database
 eco-final: eco-repair
-	$(call eco_stage,eco_final,$(SETTINGS),eco_repair,\
+	$(call eco_stage,$(ECO_NAME)_final,$(SETTINGS),$(ECO_NAME)_repair,\
 	    cp $(ECO_RESULTS)/7_3_size.odb $(ECO_RESULTS)/5_route.odb && cp $(ECO_RESULTS)/7_3_size.sdc $(ECO_RESULTS)/5_route.sdc && \
 	    $(ECO_ORFS) do-finish do-gds,6_final.gds)
 
@@ -134,9 +154,9 @@ eco-final: eco-repair
 # Views and sign-off of the ECO
 # ----------------------------------------------------------------------------
 
-ECO_VIEWS   = build/eco/views
-ECO_CHECKS  = build/eco/checks
-ECO_SPEF    = build/signoff/bfc_slice-eco/parasitics
+ECO_VIEWS   = build/$(ECO_NAME)/views
+ECO_CHECKS  = build/$(ECO_NAME)/checks
+ECO_SPEF    = build/signoff/$(ECO_SIGNOFF_NAME)/parasitics
 ECO_VIEWS_ARGS = VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_RESULTS)/6_final.gds VIEWS_DIR=$(ECO_VIEWS)
 
 .PHONY: eco-views eco-views-update eco-checks eco-picture
@@ -144,13 +164,13 @@ ECO_VIEWS_ARGS = VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_RESULTS)/6
 eco-views: eco-final
 	$(MAKE) views $(ECO_VIEWS_ARGS)
 
-# The ECO's views go to eco/views; views/ keeps those of the base.
+# An ECO's views go to its own views folder; views/ keeps those of the base.
 eco-views-update:
 	@for file in $(VIEWS_COMMITTED); do \
 	    [ -s $(ECO_VIEWS)/$$file ] || { echo "eco-views-update: no $(ECO_VIEWS)/$$file, run make eco-views first"; exit 1; }; \
 	done
-	mkdir -p eco/views
-	cp $(addprefix $(ECO_VIEWS)/,$(VIEWS_COMMITTED)) eco/views/
+	mkdir -p $(ECO_DIR)/views
+	cp $(addprefix $(ECO_VIEWS)/,$(VIEWS_COMMITTED)) $(ECO_DIR)/views/
 
 # The base's check scripts on the ECO's database and RTL. The self-tests
 # spoil databases of the base, since the ECO has no placement of its own.
@@ -166,7 +186,7 @@ ECO_SIGNOFF_STEPS = \
 	"signoff run $(ECO_CONFIG) --record" \
 	"$(MAKE) check-abstract views-selftest VIEWS_DIR=$(ECO_VIEWS)" \
 	"$(MAKE) eco-checks" \
-	"scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/scan_chains.txt build/eco/scan_shift" \
+	"scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/scan_chains.txt build/$(ECO_NAME)/scan_shift" \
 	"PLACED_ODB=$(ECO_RESULTS)/6_final.odb SYNTH_ODB=$(ECO_RESULTS)/1_synth.odb MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl"
 
 eco-signoff: eco-final
@@ -182,8 +202,8 @@ eco-signoff: eco-final
 eco-picture:
 	mkdir -p $(WORK)/pictures
 	ODB=$(ECO_RESULTS)/6_final.odb NETS=$(ECO_RESULTS)/7_2_route_nets.txt CELLS=$(ECO_RESULTS)/7_1_patch_cells.txt \
-	    PNG=$(WORK)/pictures/eco_final.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/eco_picture.tcl
-	test -s $(WORK)/pictures/eco_final.png
+	    PNG=$(WORK)/pictures/$(ECO_NAME)_final.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/eco_picture.tcl
+	test -s $(WORK)/pictures/$(ECO_NAME)_final.png
 
 # The cells that the patch swept are listed under [frozen] except in the
 # ECO's configuration, between its two marker lines, which this target
@@ -199,3 +219,30 @@ eco-except:
 	    $(ECO_CONFIG) > $(ECO_CONFIG).new
 	mv $(ECO_CONFIG).new $(ECO_CONFIG)
 	signoff validate $(ECO_CONFIG)
+
+# ----------------------------------------------------------------------------
+# ECO 2, on the final database of ECO 1
+# ----------------------------------------------------------------------------
+
+.PHONY: crossing-src crossing-final crossing-views crossing-views-update crossing-signoff crossing-picture crossing-except crossing-ci
+
+crossing-src:
+	$(MAKE) eco-src $(CROSSING_VARS)
+
+crossing-final: eco-final
+	$(MAKE) eco-final $(CROSSING_VARS)
+
+crossing-views: crossing-final
+	$(MAKE) eco-views $(CROSSING_VARS)
+
+crossing-views-update:
+	$(MAKE) eco-views-update $(CROSSING_VARS)
+
+crossing-signoff: crossing-final
+	$(MAKE) eco-signoff $(CROSSING_VARS)
+
+crossing-picture:
+	$(MAKE) eco-picture $(CROSSING_VARS)
+
+crossing-except:
+	$(MAKE) eco-except $(CROSSING_VARS)

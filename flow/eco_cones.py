@@ -655,9 +655,18 @@ def main():
     for key in added_registers:
         name, master, connections = new_registers[key[1]]
         clock = connections["CLK"]
+        module = key[1].rsplit(".", 1)[0]
         siblings = sorted(db_name(old_registers[base]) for base, (other, _, pins) in new_registers.items()
                           if base in old_registers and pins.get("CLK") == clock
-                          and base.rsplit(".", 1)[0] == key[1].rsplit(".", 1)[0])
+                          and base.rsplit(".", 1)[0] == module)
+
+        # A new submodule, such as a synchronizer, has no base registers of
+        # its own: take those of the same clock in the enclosing module.
+        while not siblings and "." in module:
+            module = module.rsplit(".", 1)[0]
+            siblings = sorted(db_name(old_registers[base]) for base, (other, _, pins) in new_registers.items()
+                              if base in old_registers and pins.get("CLK") == clock
+                              and base.startswith(module + "."))
         if not siblings:
             raise SystemExit(f"eco_cones: new register {name} has no register of its clock in its module")
         listed = " ".join(f"{{{sibling}}}" for sibling in siblings)
