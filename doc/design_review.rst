@@ -21,6 +21,9 @@ change 1 (specification, section 11), given the requirements, the
 specification and *bfc_slice interface* with the change written in, found C1
 to C6. Their status is that of the bench of the changed design (the twelve
 runs, each followed by its case of the PRB count, such as ``ring_prb``).
+F1 is a fault of release 1.2 found after its release, and its status is that
+of the bench and the crossing proof of the reset mend (specification, section
+11.2).
 
 A finding is serious when its case changes what the slice does at its ports
 or misses a target, and lesser when it corrects the plan without such an
@@ -171,6 +174,13 @@ C5   Address 7 reads 0x12 where release 1.1    lesser    The claim is limited to
 C6   The list of carriers whose last slice     lesser    The list reads 106, 133, 189, 217 and     specification    fixed
      computed zeros names 162 PRBs, which                245 PRBs, whose last slices carry 16, 7,
      fills nine slices, and leaves out 189.              9, 1 and 11 PRBs.
+F1   Both resets with the ring domain's reset  serious   The core holds the configuration          rst_overlap,     passes
+     starting up to one ring_clk cycle before            acknowledge high through its reset and    crossing proof
+     the clk domain's ends: the core takes a             while ring_rst_n is low, and waits 63
+     bundle that the ring side loaded as its             cycles after a clk reset before loading
+     reset started, at power-up its power-up             a counter word (specification, section
+     contents with a PRB count up to 31, and             11.2).
+     keeps it until the next clk reset.
 ===  ========================================  ========  ========================================  ===============  =======
 
 2. Coverage

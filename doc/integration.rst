@@ -84,7 +84,10 @@ timed at chip level from the two timing abstracts, with the wire and the
 
 At power-up both resets are asserted while both clocks run, ``rst_n`` for at
 least 16 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk``
-cycles. After the ring is released the master writes OFFSET_LO, OFFSET_HI and
+cycles, and ``rst_n`` rises at least two ``ring_clk`` cycles after
+``ring_rst_n`` falls. The core then comes out with the reset values of the
+ring registers, whatever the ring domain held before its reset. After the
+ring is released the master writes OFFSET_LO, OFFSET_HI and
 GAIN in every slice, and PRB_COUNT in the last slice of the carrier. After
 its own reset the core waits for the ring's configuration and starts no PRB
 before it arrives, so ``ring_clk`` must run and the ring must be out of

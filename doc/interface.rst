@@ -321,9 +321,11 @@ Reset            Minimum length              Other clock
                                              before ``ring_rst_n`` rises
 ===============  ==========================  ==============================
 
-The minimum length of ``rst_n`` needs ``ring_clk`` at 80 MHz or faster. The
-core raises its first counter request 15 cycles after its reset ends, and the
-ring domain must have answered a request that the reset cut short before then.
+The lower end of the ``ring_clk`` range comes from the counter crossing. A
+``clk`` domain reset can cut short a counter request that the ring domain
+takes up to four ``ring_clk`` cycles after it rose, and the core loads no new
+counter word for 63 cycles after its reset, which covers four cycles at
+80 MHz.
 
 The following table says what each internal reset does.
 
@@ -341,7 +343,9 @@ Reset                    Effect
 ``ring_clk`` domain      ``ring_out_valid`` is low and the frame in progress is
                          discarded. The ring registers return to their reset
                          values and the core's copy of the configuration is
-                         unchanged. Counter copies refresh from the core.
+                         unchanged. The core takes no configuration while
+                         ``ring_rst_n`` is low. Counter copies refresh from
+                         the core.
 =======================  ====================================================
 
 In the first cycle after the ``clk`` domain's internal reset ends,
@@ -351,6 +355,14 @@ reset ends is processed. A reset of one domain alone leaves the other domain
 running. The first PRB after a ``clk`` domain reset needs the configuration
 from the ring domain, so ``ring_clk`` must run and ``ring_rst_n`` must be
 released by then.
+
+When the ring domain's internal reset starts before the ``clk`` domain's
+internal reset ends, the core comes out of both with the ring registers' reset
+values and its own PRB count of 18, and keeps them until the ring master
+writes. No configuration that the ring domain loaded before its reset is
+taken. At power-up ``rst_n`` must therefore rise at least two
+``ring_clk`` cycles after ``ring_rst_n`` falls. After a ``clk`` domain reset
+the counter copies show the counts from before it until the first refresh.
 
 After a ring-only reset the ring registers read their reset values while the
 core keeps its copy. The next GAIN write, committed OFFSET_HI write or accepted

@@ -74,6 +74,14 @@ configuration bundle (gain shift, PRB offset and PRB count) crosses from ``ring_
 crosses the other way, and the four counter values are mirrored from ``clk``
 into ``ring_clk``.
 
+No receiver completes a transfer that a reset of its sender has cut short.
+The core holds the configuration acknowledge high through its own reset and
+while ``ring_rst_n`` is low, which it samples through a synchronizer of its
+own, so it takes only a bundle whose request rises after both. A ``clk``
+reset drops the counter request, which the ring may still take up to four
+``ring_clk`` cycles later, so the core loads no new counter word for 63
+cycles after its reset.
+
 3. Data path and pipeline
 =========================
 
@@ -679,3 +687,46 @@ one to each core chain would have drawn scan wires across the die, whose
 slew broke the 320 ps limit in the first routed ECO. The core chains are
 therefore balanced within two flops from change 1 on (section 8), which
 lengthens the shift by at most two cycles in 455.
+
+11.2 Reset mend of the crossings
+--------------------------------
+
+In release 1.2 the core could keep a configuration that a ring reset had
+withdrawn. When ``ring_rst_n`` fell during ``rst_n`` so that the ring
+domain's internal reset started within about one ``ring_clk`` cycle before
+the ``clk`` domain's ended, the ring side loaded a bundle in the cycle its
+reset started, or held one from power-up, and its reset then dropped the
+request unanswered. The core's request synchronizer still showed the request
+when the core left reset, so the core took the bundle. At power-up that
+bundle held the ring registers' power-up contents, and a PRB count outside 1
+to 18 could reach the core. Nothing in the documented sequence wrote
+PRB_COUNT in a slice that is not the last of its carrier, so the count stayed
+until the next ``clk`` reset.
+
+The same pattern stood in the counter crossing. A ``clk`` reset drops the
+counter request unanswered, and the ring side may still take it. The core
+waited 15 cycles after its reset before loading the next word, which is not
+enough at 80 MHz once a synchronizer's first stage may resolve a cycle late,
+so the ring could take a word while it changed. The mend makes the
+configuration receiver refuse a transfer that a reset of its sender cut
+short, and makes the counter sender wait until the ring has closed such a
+transfer (section 2). The following table lists what it touches.
+
+=====================  ============================================================
+Unit                   Change
+=====================  ============================================================
+``bfc_cdc``            Configuration acknowledge high in the core's reset and
+                       while ``ring_rst_n`` is low, a ``clk`` synchronizer of
+                       ``ring_rst_n``, the counter sender's wait after a core
+                       reset from 15 to 63 cycles
+``bfc_slice``          ``ring_rst_n`` pin to ``bfc_cdc``
+*bfc_slice interface*  Section 7
+=====================  ============================================================
+
+The mend is made as a second engineering change, on the routed database of
+release 1.2, without a new placement or clock tree. It adds four ``clk``
+flops beside the crossing: the synchronizer and two bits of the wait. While both
+resets do not overlap, the slice behaves as release 1.2 on its three streams
+and on every ring address, except that after a ``clk`` reset the core takes
+its configuration, and the counter copies refresh, a few ``ring_clk``
+cycles later.

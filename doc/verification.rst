@@ -233,3 +233,56 @@ was tried and not caught. It changes no output: the count is loaded with
 every ``smp_first`` beat that frames a symbol, and no beat is framed without
 one, so its reset value is never read. It was replaced by
 ``error_keeps_count``.
+
+6. Reset mend
+=============
+
+6.1 Bench
+---------
+
+The reset mend of the crossings (specification, section 11.2) is verified on
+the sources that ``make crossing-src`` writes into ``build/crossing/src``
+(change 1 and the mend), with the configuration
+``signoff/bfc_slice_crossing.toml``. The bench gained the case
+``rst_overlap``, which places both resets so that the ring domain's internal
+reset starts at a chosen rising edge of ``ring_clk``: the last one before the
+``clk`` domain's internal reset ends (edge 0), 40 to 290 ps ahead of that end,
+or one to three ``ring_clk`` cycles earlier (edges 1 to 3). ``rst_n`` is low
+for 16 cycles and ``ring_rst_n`` for 20.9 ns, falling while ``rst_n`` is low.
+The testbench checks that both internal resets start and end where it placed
+them.
+
+=============================  ===============================================
+Part                           Content
+=============================  ===============================================
+``rst_overlap``, power-up      With ``+ring_edge=N`` both domains run from
+                               their random power-up state until the
+                               overlapping resets. With no ring write the
+                               registers read their reset values, and an
+                               18-PRB symbol and a 1-PRB symbol give the
+                               model's records at offset 0 and gain 0. After
+                               OFFSET_LO, OFFSET_HI (252) and GAIN (6), without
+                               PRB_COUNT, the same symbols give the records at
+                               that offset and gain, and SMP_ERRORS reads 0.
+``rst_overlap_prb``            For edges 0 to 3 in turn: PRB_COUNT 1, GAIN 11
+                               and OFFSET 276 written and used by a 1-PRB
+                               symbol, then the overlapping resets, then with
+                               no ring write an 18-PRB and a 1-PRB symbol at
+                               offset 0, gain 0 and 18 PRBs.
+=============================  ===============================================
+
+The sign-off allows twelve bench runs. Two runs of ``rst_overlap`` were
+added, at power-up edges 0 and 1 (``+verilator+seed+9`` and ``+11``), and
+two runs were packed into others by a list in ``+then=``: the ``rst_ring``
+cases now follow ``rst_both`` and its case of the PRB count after a restart,
+and the ``protocol`` cases follow ``saturate``, whose run has a watchdog of
+900 us (``+timeout_us=900``). Every case of release 1.2 still runs, but
+``rst_ring`` and ``protocol`` no longer start from the bench's first reset.
+
+On the RTL of release 1.2 both new runs fail: at power-up edge 0 the core
+took offset 17 and a nonzero gain, at edge 1 offset 39, and the in-operation
+part failed at its edge 0, where the core kept the PRB count of 1. The power
+part catches the fault only from some random starts: of 30 seeds, 6 failed
+at edges 0 and 1 and none at edges 2 and 3, so the two seeds of the bench
+were chosen among those six. With the mend all 120 power-up runs of those 30
+seeds at edges 0 to 3 passed, as did the in-operation part at every edge.

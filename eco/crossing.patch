@@ -2,7 +2,7 @@ eco/crossing.patch  ECO 2, reset mend of the crossings: RTL and testbench
 Applied by make crossing-src after eco/prb_count.patch, to a copy of the sources under build/crossing/src.
 
 diff --git a/rtl/bfc_cdc.sv b/rtl/bfc_cdc.sv
-index f5a7929..7fa78e2 100644
+index f5a7929..c9dda10 100644
 --- a/rtl/bfc_cdc.sv
 +++ b/rtl/bfc_cdc.sv
 @@ -7,6 +7,7 @@ module bfc_cdc (
@@ -21,6 +21,15 @@ index f5a7929..7fa78e2 100644
    logic        cfg_ack;
    logic        cfg_ack_ring;
    logic        cfg_valid_ring;
+@@ -37,7 +39,7 @@ module bfc_cdc (
+   logic        cnt_ack;
+   logic        cnt_ack_core;
+   logic        cnt_start;
+-  logic [3:0]  cnt_settle;
++  logic [5:0]  cnt_settle;
+   logic        cnt_settled;
+   logic [31:0] counters_held;
+ 
 @@ -63,6 +65,12 @@ module bfc_cdc (
      .q   (cfg_req_core)
    );
@@ -59,37 +68,30 @@ index f5a7929..7fa78e2 100644
        if (cfg_req_core && !cfg_ack) begin
          cfg_valid  <= 1'b1;
          cfg_offset <= cfg_offset_held;
-@@ -132,16 +147,16 @@ module bfc_cdc (
-   );
+@@ -133,18 +148,19 @@ module bfc_cdc (
  
    // Core side sender
--  // A core reset drops cnt_req without an acknowledge, and the ring may still
+   // A core reset drops cnt_req without an acknowledge, and the ring may still
 -  // answer the old request. The sender waits 15 cycles after reset, so that
 -  // no late acknowledge meets a new request while the held word changes.
-+  // A core reset raises cnt_req and keeps the held word, so that a request
-+  // in flight is answered and closed before the next word is loaded. The
-+  // first new word follows at least 15 cycles after reset.
++  // take the old request up to four ring_clk cycles after it rose, one of
++  // them for a metastable first stage. The sender loads no new word for 63
++  // cycles after reset, which covers that at 80 MHz.
    assign cnt_settled = &cnt_settle;
    assign cnt_start   = ~cnt_req & ~cnt_ack_core & cnt_settled;
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-       cnt_settle <= 4'd0;
--      cnt_req    <= 1'b0;
-+      cnt_req    <= 1'b1;
+-      cnt_settle <= 4'd0;
++      cnt_settle <= 6'd0;
+       cnt_req    <= 1'b0;
      end else begin
        if (!cnt_settled) begin
-         cnt_settle <= cnt_settle + 4'd1;
-@@ -163,8 +178,7 @@ module bfc_cdc (
- 
-   // Ring side receiver
-   // No ring reset here, so that the copies keep refreshing through a ring
--  // reset. The acknowledge follows the synchronized request and settles by
--  // itself once the core has been reset.
-+  // reset.
-   always_ff @(posedge ring_clk) begin
-     cnt_ack <= cnt_req_ring;
-     if (cnt_req_ring && !cnt_ack) begin
+-        cnt_settle <= cnt_settle + 4'd1;
++        cnt_settle <= cnt_settle + 6'd1;
+       end
+       if (cnt_start) begin
+         cnt_req <= 1'b1;
 diff --git a/rtl/bfc_slice.sv b/rtl/bfc_slice.sv
 index ecf5ee9..504439c 100644
 --- a/rtl/bfc_slice.sv

@@ -81,18 +81,18 @@ reason = "the flow replaces the flops by SDFH scan flops at the floorplan and st
 # ----------------------------------------------------------------------------
 
 # Ports, pins and outline of ECO 1, no cell of ECO 1 moved, and its clock
-# tree with the two flops of the new synchronizer as its only new sinks. The
+# tree with the new flops of the mend as its only new sinks. The
 # swept cells are the only cells of ECO 1 removed; make crossing-except writes
 # their names.
 [frozen]
 start  = "$work/results/asap7/bfc_slice/eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "u_cdc.u_ring_rst_sync*",
+  "u_cdc.u_ring_rst_sync*", "u_cdc.cnt_settle*",
   # swept cells: begin
   # swept cells: end
 ]
-reason = "the two flops of the synchronizer of ring_rst_n in the clk domain are new sinks of a clock net of the crossing's register group, and the gates that drove only the replaced D inputs are removed; every other cell of ECO 1 keeps its place, and every other clock sink, clock cell and clock wire is that of ECO 1"
+reason = "the two flops of the synchronizer of ring_rst_n in the clk domain and the two new bits of the counter sender's wait are new sinks of a clock net of the crossing's register group, and the gates that drove only the replaced D inputs are removed; every other cell of ECO 1 keeps its place, and every other clock sink, clock cell and clock wire is that of ECO 1"
 
 # Size of the patch: the nets whose wires differ from those of ECO 1, at most
 # 1% of the slice's 43,000 nets, and the cells that the patch and its repair
@@ -111,10 +111,10 @@ max    = 400
 # ----------------------------------------------------------------------------
 
 # Each patch plants one fault in the changed RTL under build/crossing/src, and the
-# bench must fail on it. Two faults of the mend that no zero-delay run at
-# 250 MHz can show, a request taken while ring_rst_n is low and a counter
-# request dropped by the core's reset, fail the crossing proof instead
-# (make crossing-proof-selftest).
+# bench must fail on it. Two faults of the mend that no zero-delay run with
+# ring_clk at 250 MHz can show, a configuration request taken while
+# ring_rst_n is low and a counter word loaded 15 cycles after a core reset,
+# fail the crossing proof instead (make crossing-proof-selftest).
 
 [[fault]]
 patch = "eco/crossing/faults/live_count.patch"   # the input buffer wraps at the core's current count, not the symbol's
