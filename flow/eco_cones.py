@@ -145,12 +145,15 @@ class Rtl:
                     for index, bit in enumerate(bits):
                         self.driver[bit] = (name, port, index)
         self.bit_name = {}
+        self.bit_names = {}
         for name, net in sorted(module["netnames"].items(), key=lambda item: (item[1]["hide_name"], len(item[0]), item[0])):
             offset = net.get("offset", 0)
             for index, bit in enumerate(net["bits"]):
-                if isinstance(bit, int) and bit not in self.bit_name:
+                if isinstance(bit, int):
                     label = name if len(net["bits"]) == 1 else f"{name}[{index + offset}]"
-                    self.bit_name[bit] = label
+                    self.bit_names.setdefault(bit, []).append(label)
+                    if bit not in self.bit_name:
+                        self.bit_name[bit] = label
         # A register bit is named after its flop's driver name where Yosys
         # gives one, as the netlist names the flop.
         for name, cell in self.cells.items():
@@ -167,6 +170,13 @@ class Rtl:
         self.outputs = {name: port["bits"] for name, port in module["ports"].items()
                         if port["direction"] == "output"}
         self.memo = {}
+
+    def aliases(self, label):
+        """Every name of the register bit that label names."""
+        for bit, name in self.bit_name.items():
+            if name == label:
+                return self.bit_names.get(bit, [label])
+        return [label]
 
     def signature(self, bit):
         if isinstance(bit, str):
@@ -508,7 +518,8 @@ def main():
     if len(sys.argv) != 8:
         raise SystemExit("usage: eco_cones.py OLD_RTL.json NEW_RTL.json BASE.v NEW.v CRITICAL.txt PATCH.tcl REPORT.txt")
     old_points = Rtl(sys.argv[1]).endpoints()
-    new_points = Rtl(sys.argv[2]).endpoints()
+    new_rtl = Rtl(sys.argv[2])
+    new_points = new_rtl.endpoints()
     old = Netlist(sys.argv[3])
     new = Netlist(sys.argv[4])
 
@@ -530,6 +541,14 @@ def main():
     unmapped = []
     for _, label in touched:
         key = ("register", label, "D")
+
+        # A flop that drives a submodule's output port, such as the second
+        # stage of a synchronizer, takes that port's name in the netlist.
+        if key not in gate_points:
+            for alias in new_rtl.aliases(label):
+                if ("register", alias, "D") in gate_points:
+                    key = ("register", alias, "D")
+                    break
         if key not in gate_points:
             unmapped.append(label)
         elif key in old_gate_points:
