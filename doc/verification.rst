@@ -284,5 +284,57 @@ took offset 17 and a nonzero gain, at edge 1 offset 39, and the in-operation
 part failed at its edge 0, where the core kept the PRB count of 1. The power
 part catches the fault only from some random starts: of 30 seeds, 6 failed
 at edges 0 and 1 and none at edges 2 and 3, so the two seeds of the bench
-were chosen among those six. With the mend all 120 power-up runs of those 30
-seeds at edges 0 to 3 passed, as did the in-operation part at every edge.
+were chosen among those six. With the mend all 120 runs of those 30 seeds at
+edges 0 to 3 passed, the in-operation part included (runs/crossing-1.rst,
+``runs/crossing-1/seed_sweep.sh``). The two new runs lengthen the bench to
+18 s of simulation.
+
+6.2 Proof of the crossings
+--------------------------
+
+No zero-delay run with ``ring_clk`` at 250 MHz can show two parts of the
+mend. The acknowledge held low while ``ring_rst_n`` is low matters only when
+the ring side loads a bundle as its reset starts and the core leaves its own
+reset within about two cycles of that edge, which the bench reaches only by
+chance of phase. The counter sender's wait matters only when a synchronizer's
+first stage resolves a cycle late at a slow ``ring_clk``. Both rest on a
+formal check of ``bfc_cdc`` instead (``make crossing-proof``), with
+SymbiYosys on the harness ``tb/formal/bfc_cdc_formal.sv`` that the crossing
+patch adds, and ``scripts/crossing_proof.sh``.
+
+The harness drives both reset pins through two-flop synchronizers of its own,
+each low for its minimum length (section 7 of the interface) and otherwise
+free, so the resets come alone, together and overlapping in any order. The
+clocks are free within the interface's range: a ``clk`` period is four ticks
+and consecutive rising ``ring_clk`` edges are 17 to 53 ticks apart (80 to
+250 MHz). Every flop of the module starts in a free state. Each property runs
+once with the plain synchronizers and once with a model in which a first
+stage may take the old value for one more sample after its input changed.
+The counter word is cut to one free bit, since every bit takes the same path.
+The following table lists the properties.
+
+========  ==================================================================  ====================
+Property  Statement                                                           Method
+========  ==================================================================  ====================
+C1        The core never takes a bundle that the ring side loaded at or       PDR, unbounded
+          before a ring edge at which the ring's internal reset starts.
+C2        After both resets, with the ring's reset starting before the        PDR, unbounded
+          ``clk`` domain's ends, the first bundle taken was loaded after the
+          ring's reset.
+K1        The ring captures the counter word that the core held when the      BMC, 600 ticks
+          ring's request synchronizer first sampled the request.
+Covers    A take after overlapping resets, after a ring reset alone and       reached
+          after a late ring reset, and a capture after a core reset.
+========  ==================================================================  ====================
+
+K1 is a bounded result. Its 600 ticks (150 ``clk`` cycles) cover a first core
+reset, the 63-cycle wait and four ``ring_clk`` cycles of 53 ticks after the
+first request, but not a second core reset that cuts a request made after the
+first one, which would need 800 to 880 ticks. PDR did not decide K1 within
+ten minutes. ``make crossing-proof-selftest`` plants three faults of the mend
+(``eco/crossing/faults/``) and must see a counterexample for each: the
+acknowledge reset low (C1 and C2 fail), the acknowledge blind to
+``ring_rst_n`` (C1 and C2 fail, also with the plain synchronizers) and the
+15-cycle wait of release 1.2 (K1 fails with the metastable first stage only).
+On the RTL of release 1.2, C1 and C2 fail, and K1 fails with the metastable
+first stage. The results are those of runs/crossing-1.rst.

@@ -377,6 +377,440 @@ index 9ce3f2c..778b154 100644
        run_commands();
      end
      finish_run();
+diff --git a/tb/formal/bfc_cdc.sby b/tb/formal/bfc_cdc.sby
+new file mode 100644
+index 0000000..4d5540a
+--- /dev/null
++++ b/tb/formal/bfc_cdc.sby
+@@ -0,0 +1,67 @@
++# ============================================================================
++# bfc_cdc.sby  SymbiYosys tasks for the bfc_cdc crossing proofs
++# ============================================================================
++
++[tasks]
++c1_pdr          c1 pdr
++c2_pdr          c2 pdr
++k1_pdr          k1 pdr
++c1_prove        c1 prove
++c2_prove        c2 prove
++k1_prove        k1 prove
++c1_bmc          c1 bmc
++c2_bmc          c2 bmc
++k1_bmc          k1 bmc
++cover           cover
++c1_pdr_meta     c1 pdr meta
++c2_pdr_meta     c2 pdr meta
++k1_pdr_meta     k1 pdr meta
++c1_prove_meta   c1 prove meta
++c2_prove_meta   c2 prove meta
++k1_prove_meta   k1 prove meta
++c1_bmc_meta     c1 bmc meta
++c2_bmc_meta     c2 bmc meta
++k1_bmc_meta     k1 bmc meta
++cover_meta      cover meta
++
++[options]
++pdr:   mode prove
++prove: mode prove
++bmc:   mode bmc
++cover: mode cover
++prove: depth 80
++bmc:   depth 300
++cover: depth 240
++multiclock on
++
++[engines]
++pdr:   abc pdr
++prove: smtbmc yices
++bmc:   abc bmc3
++cover: smtbmc yices
++
++[script]
++~meta: read_slang --single-unit --top bfc_cdc_formal checks.svh bfc_cdc.sv bfc_sync.sv bfc_cdc_formal.sv
++meta:  read_slang --single-unit --top bfc_cdc_formal checks.svh bfc_cdc.sv bfc_cdc_formal.sv
++
++# read_slang keeps (* gclk *) flops as plain flops on an undriven clock, so
++# they are turned into global clock flops here, before clk2fflogic runs.
++formalff -clk2ff w:gclk %co1:+[CLK] w:gclk %d
++setattr -unset replaced_by_gclk w:gclk
++
++# read_slang drives (* anyseq *) wires with x, so they are made free here
++setundef -anyseq a:anyseq %ci1
++
++prep -top bfc_cdc_formal
++
++[file checks.svh]
++c1:    `define CHECK_C1
++c2:    `define CHECK_C2
++k1:    `define CHECK_K1
++cover: `define CHECK_COVER
++meta:  `define BFC_SYNC_META
++
++[files]
++rtl/bfc_cdc.sv
++rtl/bfc_sync.sv
++bfc_cdc_formal.sv
+diff --git a/tb/formal/bfc_cdc_formal.sv b/tb/formal/bfc_cdc_formal.sv
+new file mode 100644
+index 0000000..3dccc3d
+--- /dev/null
++++ b/tb/formal/bfc_cdc_formal.sv
+@@ -0,0 +1,355 @@
++// ============================================================================
++// bfc_cdc_formal.sv  Formal harness for the bfc_cdc crossings
++// ============================================================================
++
++// The counter word only has to show whether it changed, and every bit takes
++// the same path, so one free bit stands for the word. The upper bits are tied
++// low and K1 compares the low COUNT_BITS bits.
++module bfc_cdc_formal #(
++  parameter int COUNT_BITS = 1
++) (
++  input  logic                  rst_pin_n,
++  input  logic                  ring_rst_in_n,
++  input  logic                  ring_fire,
++  input  logic [1:0]            ring_quarter,
++  input  logic [COUNT_BITS-1:0] counters_low,
++  input  logic [8:0]            ring_cfg_offset,
++  input  logic [3:0]            ring_cfg_gain,
++  input  logic [4:0]            ring_cfg_prb_count,
++  input  logic                  ring_cfg_count_written,
++  input  logic                  ring_cfg_changed
++);
++
++  // Time is kept in ticks of a quarter clk period. Consecutive rising
++  // ring_clk edges are 17 to 53 ticks apart, 4.25 to 13.25 clk periods,
++  // which covers a ring clock of 80 to 250 MHz against the 941 ps clk.
++  localparam int RING_GAP_MIN = 17;
++  localparam int RING_GAP_MAX = 53;
++  localparam int RST_PIN_LOW  = 16;
++  localparam int RING_PIN_LOW = 4;
++
++  logic [31:0] counters;
++
++  assign counters = {{(32 - COUNT_BITS){1'b0}}, counters_low};
++
++  (* gclk *) logic gclk;
++
++  logic        clk;
++  logic        ring_clk;
++  logic        rst_n;
++  logic        ring_rst_n;
++  logic        cfg_valid;
++  logic [8:0]  cfg_offset;
++  logic [3:0]  cfg_gain;
++  logic [4:0]  cfg_prb_count;
++  logic [31:0] ring_counters;
++
++  // The port list of bfc_cdc differs between versions, so ports connect by
++  // name. ring_rst_in_n stays unused where the module has no such port.
++  bfc_cdc dut (.*);
++
++  // ===========================================================================
++  // Clocks
++  // ===========================================================================
++
++  // Only the order of edges matters to the design, so a solver step is
++  // either a rising clk edge or the stretch between two of them, and a clk
++  // period takes two steps instead of four ticks. A ring edge falls on a clk
++  // edge step, or on the step between at ring_quarter ticks (1 to 3) after
++  // the clk edge. ring_age holds the ticks from the last ring edge to the
++  // clk edge of the step, or on a step between edges, to the next clk edge.
++  //
++  // clk_rise and ring_rise flag an edge at the next step. Every flop clocked
++  // by clk or ring_clk samples the values of the step before its edge, so
++  // the checks below look at the same step.
++  logic       clk_phase;
++  logic [5:0] ring_age;
++  logic [5:0] ring_gap;
++  logic       clk_rise;
++  logic       ring_rise;
++
++  assign clk       = clk_phase;
++  assign clk_rise  = ~clk_phase;
++  assign ring_rise = ring_fire;
++  assign ring_gap  = clk_rise ? ring_age : ring_age + {4'd0, ring_quarter};
++
++  always_ff @(posedge gclk) begin
++    clk_phase <= ~clk_phase;
++    ring_clk  <= ring_fire;
++    if (clk_rise) begin
++      if (ring_rise) begin
++        ring_age <= 6'd0;
++      end
++    end else if (ring_rise) begin
++      ring_age <= 6'd4 - {4'd0, ring_quarter};
++    end else begin
++      ring_age <= ring_age + 6'd4;
++    end
++  end
++
++  always_comb begin
++    assume (ring_quarter != 2'd0);
++    assume (!ring_rise || !ring_clk);
++    assume (ring_age <= RING_GAP_MAX - 1);
++    assume (!ring_rise || (ring_gap >= RING_GAP_MIN && ring_gap <= RING_GAP_MAX));
++  end
++
++  // ===========================================================================
++  // Reset pins and synchronizers
++  // ===========================================================================
++
++  logic       rst_pin_last;
++  logic       ring_pin_last;
++  logic [4:0] rst_pin_low;
++  logic [2:0] ring_pin_low;
++  logic       rst_stage1;
++  logic       ring_rst_stage1;
++
++  // Low samples per pin pulse
++  initial begin
++    rst_pin_low  = '0;
++    ring_pin_low = '0;
++  end
++
++  always_ff @(posedge gclk) begin
++    rst_pin_last  <= rst_pin_n;
++    ring_pin_last <= ring_rst_in_n;
++
++    if (rst_pin_n) begin
++      rst_pin_low <= '0;
++    end else if (clk_rise && rst_pin_low != RST_PIN_LOW) begin
++      rst_pin_low <= rst_pin_low + 5'd1;
++    end
++
++    if (ring_rst_in_n) begin
++      ring_pin_low <= '0;
++    end else if (ring_rise && ring_pin_low != RING_PIN_LOW) begin
++      ring_pin_low <= ring_pin_low + 3'd1;
++    end
++  end
++
++  always_comb begin
++    assume (rst_pin_last || !rst_pin_n || rst_pin_low == RST_PIN_LOW);
++    assume (ring_pin_last || !ring_rst_in_n || ring_pin_low == RING_PIN_LOW);
++  end
++
++  always_ff @(posedge clk) begin
++    rst_stage1 <= rst_pin_n;
++    rst_n      <= rst_stage1;
++  end
++
++  always_ff @(posedge ring_clk) begin
++    ring_rst_stage1 <= ring_rst_in_n;
++    ring_rst_n      <= ring_rst_stage1;
++  end
++
++  // ===========================================================================
++  // First reset of each domain
++  // ===========================================================================
++
++  // The reset synchronizers power up with any value. A low rst_n counts as
++  // a clk reset only after two clk edges. On the ring side the first stage
++  // holds the pin after one edge, so a ring edge after which ring_rst_n is
++  // low counts from the second ring edge on.
++  logic [1:0] clk_edges;
++  logic       ring_edge_seen;
++  logic       clk_reset;
++  logic       clk_armed;
++  logic       ring_armed;
++  logic       armed;
++
++  initial begin
++    clk_edges      = '0;
++    ring_edge_seen = 1'b0;
++    clk_armed      = 1'b0;
++    ring_armed     = 1'b0;
++  end
++
++  assign clk_reset = (clk_edges == 2'd2) & ~rst_n;
++
++  always_ff @(posedge clk) begin
++    if (clk_edges != 2'd2) begin
++      clk_edges <= clk_edges + 2'd1;
++    end
++    if (clk_reset) begin
++      clk_armed <= 1'b1;
++    end
++  end
++
++  // Ring edges after which ring_rst_n is low, and the first of them
++  logic ring_reset_edge;
++  logic ring_reset_start;
++
++  assign ring_reset_edge  = ring_rise & ring_edge_seen & ~ring_rst_stage1;
++  assign ring_reset_start = ring_reset_edge & ring_rst_n;
++
++  always_ff @(posedge gclk) begin
++    if (ring_rise) begin
++      ring_edge_seen <= 1'b1;
++    end
++    if (ring_reset_edge) begin
++      ring_armed <= 1'b1;
++    end
++  end
++
++  assign armed = clk_armed & ring_armed;
++
++  // ===========================================================================
++  // C1, the core never takes a bundle loaded before the last ring reset
++  // ===========================================================================
++
++  // The ring reset starts at the edge after which ring_rst_n is low. A load
++  // at that edge still sees the reset high and is stale, as is every earlier
++  // load. Only a load at an edge with ring_rst_n high on both sides of it is
++  // fresh.
++  logic cfg_take;
++  logic cfg_fresh;
++
++  assign cfg_take = rst_n & dut.cfg_req_core & ~dut.cfg_ack;
++
++  always_ff @(posedge ring_clk) begin
++    if (!ring_rst_n || !ring_rst_stage1) begin
++      cfg_fresh <= 1'b0;
++    end else if (dut.cfg_start) begin
++      cfg_fresh <= 1'b1;
++    end
++  end
++
++`ifdef CHECK_C1
++  always_comb begin
++    if (clk_rise && armed && cfg_take) begin
++      c1_take_fresh: assert (cfg_fresh);
++    end
++  end
++`endif
++
++  // ===========================================================================
++  // C2, first bundle taken after overlapping resets
++  // ===========================================================================
++
++  // c2_open is set by a ring edge after which ring_rst_n is low, taken while
++  // rst_n is low, and cleared by the next take.
++  logic c2_open;
++
++  initial begin
++    c2_open = 1'b0;
++  end
++
++  always_ff @(posedge gclk) begin
++    if (ring_reset_edge && clk_reset) begin
++      c2_open <= 1'b1;
++    end else if (clk_rise && cfg_take) begin
++      c2_open <= 1'b0;
++    end
++  end
++
++`ifdef CHECK_C2
++  always_comb begin
++    if (clk_rise && armed && c2_open && cfg_take) begin
++      c2_first_take_fresh: assert (cfg_fresh);
++    end
++  end
++`endif
++
++  // ===========================================================================
++  // K1, the ring captures the word held when its request arrived
++  // ===========================================================================
++
++  // Snapshot counters_held at the ring edge that first samples cnt_req high.
++  // With the metastability model the first stage may rise one edge later,
++  // and the snapshot stays at the earlier edge.
++  logic                  cnt_capture;
++  logic                  cnt_req_sampled;
++  logic [COUNT_BITS-1:0] cnt_snapshot;
++  logic                  cnt_snapshot_valid;
++
++  initial begin
++    cnt_snapshot_valid = 1'b0;
++  end
++
++  assign cnt_capture = dut.cnt_req_ring & ~dut.cnt_ack;
++
++  always_ff @(posedge ring_clk) begin
++    cnt_req_sampled <= dut.cnt_req;
++    if (dut.cnt_req && !cnt_req_sampled) begin
++      cnt_snapshot       <= dut.counters_held[COUNT_BITS-1:0];
++      cnt_snapshot_valid <= clk_armed;
++    end
++  end
++
++`ifdef CHECK_K1
++  always_comb begin
++    if (ring_rise && cnt_snapshot_valid && cnt_capture) begin
++      k1_capture_word: assert (dut.counters_held[COUNT_BITS-1:0] == cnt_snapshot);
++    end
++  end
++`endif
++
++  // ===========================================================================
++  // Reachability
++  // ===========================================================================
++
++  logic [3:0] clk_since_reset;
++  logic       ring_alone_open;
++
++  initial begin
++    ring_alone_open = 1'b0;
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      clk_since_reset <= '0;
++    end else if (clk_since_reset != 4'd15) begin
++      clk_since_reset <= clk_since_reset + 4'd1;
++    end
++  end
++
++  // Ring reset while the core runs
++  always_ff @(posedge gclk) begin
++    if (ring_reset_edge && clk_armed && rst_n) begin
++      ring_alone_open <= 1'b1;
++    end else if (clk_rise && (cfg_take || !rst_n)) begin
++      ring_alone_open <= 1'b0;
++    end
++  end
++
++`ifdef CHECK_COVER
++  always_comb begin
++    cover_load_at_ring_reset_start: cover (ring_reset_start && armed && rst_n && dut.cfg_start);
++    cover_stale_request_at_core: cover (clk_rise && armed && rst_n && dut.cfg_req_core && !cfg_fresh);
++    cover_take_after_overlap: cover (clk_rise && armed && c2_open && cfg_take);
++    cover_take_after_ring_reset_alone: cover (clk_rise && ring_alone_open && cfg_take);
++    cover_capture_after_core_reset: cover (ring_rise && clk_armed && cnt_snapshot_valid &&
++                                           cnt_capture && rst_n && clk_since_reset <= 4'd8);
++  end
++`endif
++
++endmodule
++
++`ifdef BFC_SYNC_META
++// Synchronizer with a metastability model. When d changed since the last
++// sample, the first stage may take the old value once more.
++module bfc_sync #(
++  parameter int WIDTH = 1
++) (
++  input  logic             clk,
++  input  logic [WIDTH-1:0] d,
++  output logic [WIDTH-1:0] q
++);
++
++  (* anyseq *) logic [WIDTH-1:0] late;
++
++  logic [WIDTH-1:0] d_last;
++  logic [WIDTH-1:0] stage1;
++  logic [WIDTH-1:0] stage2;
++
++  always_ff @(posedge clk) begin
++    d_last <= d;
++    stage1 <= (late & d_last) | (~late & d);
++    stage2 <= stage1;
++  end
++
++  assign q = stage2;
++
++endmodule
++`endif
 diff --git a/model/gen_cases.py b/model/gen_cases.py
 index 4709576..9e7397a 100644
 --- a/model/gen_cases.py

@@ -224,7 +224,8 @@ eco-except:
 # ECO 2, on the final database of ECO 1
 # ----------------------------------------------------------------------------
 
-.PHONY: crossing-src crossing-final crossing-views crossing-views-update crossing-signoff crossing-picture crossing-except crossing-ci
+.PHONY: crossing-src crossing-final crossing-views crossing-views-update crossing-signoff crossing-picture crossing-except \
+        crossing-proof crossing-proof-selftest
 
 crossing-src:
 	$(MAKE) eco-src $(CROSSING_VARS)
@@ -238,11 +239,39 @@ crossing-views: crossing-final
 crossing-views-update:
 	$(MAKE) eco-views-update $(CROSSING_VARS)
 
+# As eco-signoff, with the crossing proof and its self-test
 crossing-signoff: crossing-final
-	$(MAKE) eco-signoff $(CROSSING_VARS)
+	@failed=""; \
+	for step in "$(MAKE) eco-signoff $(CROSSING_VARS)" "$(MAKE) crossing-proof" "$(MAKE) crossing-proof-selftest"; do \
+	    echo "crossing-signoff: $$step"; \
+	    eval "$$step" || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo -e "crossing-signoff: these steps failed:$$failed"; exit 1; fi; \
+	echo "crossing-signoff: every step passed"
 
 crossing-picture:
 	$(MAKE) eco-picture $(CROSSING_VARS)
 
 crossing-except:
 	$(MAKE) eco-except $(CROSSING_VARS)
+
+# Formal proof of the configuration and counter crossings of bfc_cdc under
+# overlapping resets, on the RTL of ECO 2. The self-test plants three faults
+# of the mend, each of which the proof must fail with a counterexample.
+CROSSING_PROOF_FAULTS = eco/crossing/faults/ack_reset.patch eco/crossing/faults/ring_reset_ignored.patch \
+                        eco/crossing/faults/short_settle.patch
+
+crossing-proof: crossing-src
+	FORMAL_DIR=build/crossing/src/tb/formal WORK_DIR=build/crossing/proof scripts/crossing_proof.sh build/crossing/src/rtl
+
+crossing-proof-selftest: crossing-src
+	@for fault in $(CROSSING_PROOF_FAULTS); do \
+	    name=$$(basename $$fault .patch); folder=build/crossing/proof/$$name; \
+	    rm -rf $$folder && mkdir -p $$folder/rtl && cp build/crossing/src/rtl/bfc_cdc.sv build/crossing/src/rtl/bfc_sync.sv $$folder/rtl/ && \
+	    patch -s -p5 -d $$folder/rtl < $$fault || { echo "crossing-proof-selftest: $$fault does not apply"; exit 1; }; \
+	    if FORMAL_DIR=build/crossing/src/tb/formal WORK_DIR=$$folder/work scripts/crossing_proof.sh --expect-fail $$folder/rtl; then \
+	        echo "crossing-proof-selftest: the proof failed $$name, as it must"; \
+	    else \
+	        echo "crossing-proof-selftest: the proof did not fail $$name"; exit 1; \
+	    fi; \
+	done
