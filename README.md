@@ -185,14 +185,14 @@ sign-off command's groups on the ECO's configuration.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `models/` | Behavioural models of the three SRAM macros |
-| `tb/` | Self-checking testbench and the four-state bench |
+| `tb/` | Self-checking testbench, the four-state bench and the scan shift bench |
 | `model/` | Bit-exact Python reference model and case generator |
 | `tests/cases/` | Generated test cases (`python3 model/gen_cases.py`) |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | ORFS settings, floorplan, pins, power grid, clock and checks; the ECO stages (`eco.mk`, `eco_*`); `flow/trials/` the trial clock trees and their driver (not part of the flow) |
 | `scripts/` | The project's own check scripts |
-| `signoff/` | Sign-off configurations of the base and of the ECO, locked limits and open items |
-| `eco/` | Change 1 as a patch to the sources, the ECO's design file and its planted faults |
+| `signoff/` | Sign-off configurations of the base and of the two ECOs, locked limits and open items |
+| `eco/` | Change 1 (`prb_count.patch`) and the reset mend (`crossing.patch`, which adds the crossing proof's harness under `tb/formal/`) as patches to the sources; the design files, planted faults and views of ECO 1 (`eco/`) and ECO 2 (`eco/crossing/`) |
 | `doc/` | Specification, interface, integration notes, review, verification |
 | `runs/` | Run table and records |
 
@@ -200,7 +200,8 @@ sign-off command's groups on the ECO's configuration.
 
 The project needs the installed `signoff` command (its sign-off; only
 SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7 platform,
-OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and patch.
+OpenROAD, Yosys, Verilator, Icarus Verilog, SymbiYosys with ABC and Yices
+(the crossing proof), KLayout, Python 3 and patch.
 
 ## Commands
 
@@ -213,14 +214,17 @@ the four-state simulation, the flow through global placement with its checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies), `signoff run --early` on the placed database, the floorplan check
 (with the frozen outline) and the scan shift simulation, each with its
-failing self-test. It then writes the sources of change 1 (`make
-eco-src`), runs `signoff run signoff/bfc_slice_eco.toml --only
+failing self-test. It then writes the sources of ECO 2, change 1 with the
+reset mend (`make crossing-src`), runs `signoff run
+signoff/bfc_slice_crossing.toml --only
 lock,design,bench,coverage,mutants,faults` on them and the four-state
-simulation of the changed RTL. The CI run of commit 9c5f670, before change
-1, passed in 816 s; the CI run of commit 169ce50, with change 1, passed in
-1,662 s, above the 20 minutes that CI aims at (Open items). Its time per
-part is not on record; in a run of `.ci/run` on a clean clone of b29a3e0
-the ECO's part took about 7 minutes, mostly its 312 s of mutants.
+simulation of their RTL. The groups of ECO 1 (`signoff/bfc_slice_eco.toml`)
+left CI with ECO 2, whose sources hold change 1; `make eco-signoff` still
+runs them. The crossing proof (`make crossing-proof` and its self-test, about
+5 and 11 minutes) runs in `make crossing-signoff` and not in CI. The CI run
+of commit 9c5f670, before change 1, passed in 816 s; the CI run of commit
+169ce50, with change 1, passed in 1,662 s, above the 20 minutes that CI aims
+at (Open items).
 
 `make final` builds the GDS: on 8 threads (release run of 1.1) about 9
 minutes of synthesis, floorplan and placement, 2 of clock tree, 14 of
