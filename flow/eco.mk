@@ -108,9 +108,9 @@ eco-patch: eco-synth $(ECO_BASE_TARGET)
 	    $(ORFS) FLOW_VARIANT=$(ECO_BASE_VARIANT) DONT_USE_CELLS='$(DONT_USE)' FUNC_SDC=$(FUNC_SDC) ECO_SLACK_MARGIN=40 \
 	        ECO_CRITICAL=$(ECO_RESULTS)/base_critical.txt RUN_SCRIPT=flow/eco_slack.tcl RUN_LOG_NAME_STEM=eco_slack run \
 	        > $(ECO_LOGS)/7_0_slack.log 2>&1 && \
-	    python3 flow/eco_cones.py $(ECO_RESULTS)/base_rtl.json $(ECO_RESULTS)/eco_rtl.json $(ECO_BASE_RESULTS)/6_final.v \
+	    ECO_PREFIX=$(ECO_NAME) python3 flow/eco_cones.py $(ECO_RESULTS)/base_rtl.json $(ECO_RESULTS)/eco_rtl.json $(ECO_BASE_RESULTS)/6_final.v \
 	        $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/base_critical.txt $(ECO_RESULTS)/eco_cones.tcl $(ECO_REPORTS)/eco_cones.txt && \
-	    $(ECO_ORFS) ECO_CONES=$(ECO_RESULTS)/eco_cones.tcl ECO_BASE_CHAINS=$(ECO_BASE_RESULTS)/scan_chains.txt \
+	    $(ECO_ORFS) ECO_PREFIX=$(ECO_NAME) ECO_CONES=$(ECO_RESULTS)/eco_cones.tcl ECO_BASE_CHAINS=$(ECO_BASE_RESULTS)/scan_chains.txt \
 	        RUN_SCRIPT=flow/eco_patch.tcl RUN_LOG_NAME_STEM=7_1_patch run,7_1_patch.odb)
 
 # Only the nets whose pins changed are routed, in a scratch design

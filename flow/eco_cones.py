@@ -46,6 +46,9 @@ import re
 import sys
 import threading
 
+# Names of new cells and nets, unique to each ECO on one database
+PREFIX = os.environ.get("ECO_PREFIX", "eco")
+
 sys.setrecursionlimit(200000)
 
 REGISTER = re.compile(r"^(DFF|SDF)")
@@ -650,7 +653,7 @@ def main():
         leaf = new.leaf(net)
         if leaf is None:
             if net not in internal:
-                internal[net] = f"eco_net_{len(internal)}"
+                internal[net] = f"{PREFIX}_net_{len(internal)}"
             return f"new {internal[net]}"
         if leaf[0] == "const":
             return f"const {leaf[1]}"
@@ -691,19 +694,19 @@ def main():
         listed = " ".join(f"{{{sibling}}}" for sibling in siblings)
         lines.append(f"eco_register {{{db_name(name)}}} {master} {{{listed}}}")
     for number, (net, base) in enumerate(sorted(inverted.items())):
-        cell = f"eco_inverter_{number}"
-        internal[net] = f"eco_net_{len(internal)}"
+        cell = f"{PREFIX}_inverter_{number}"
+        internal[net] = f"{PREFIX}_net_{len(internal)}"
         lines.append(f"eco_cell {cell} INVx1_ASAP7_75t_L")
         lines.append(f"eco_connect {cell} A net {{{db_net(base)}}}")
         lines.append(f"eco_connect {cell} Y new {internal[net]}")
     for index, name in enumerate(cells):
         master, connections = new.cells[name]
-        cell = f"eco_cell_{index}"
+        cell = f"{PREFIX}_cell_{index}"
         lines.append(f"eco_cell {cell} {master}")
         for pin, net in sorted(connections.items()):
             if new.is_output(master, pin):
                 if net not in internal:
-                    internal[net] = f"eco_net_{len(internal)}"
+                    internal[net] = f"{PREFIX}_net_{len(internal)}"
                 lines.append(f"eco_connect {cell} {pin} new {internal[net]}")
             else:
                 lines.append(f"eco_connect {cell} {pin} {reference(net)}")

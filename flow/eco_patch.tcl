@@ -14,6 +14,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_base.odb 6_base.sdc
 
+# Names of new cells and nets, unique to each ECO on one database
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -108,8 +111,8 @@ proc eco_net {kind args} {
     }
     const {
       set master [expr {[lindex $args 0] ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
-      set tie [odb::dbInst_create $block [eco_master $master] eco_tie_$::ties]
-      set net [odb::dbNet_create $block eco_tie_net_$::ties]
+      set tie [odb::dbInst_create $block [eco_master $master] ${::prefix}_tie_$::ties]
+      set net [odb::dbNet_create $block ${::prefix}_tie_net_$::ties]
       [$tie findITerm [expr {[lindex $args 0] ? "H" : "L"}]] connect $net
       lappend ::new_cells $tie
       incr ::ties
@@ -149,7 +152,7 @@ proc eco_register {name master siblings} {
   }
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [eco_master SDFH${drive}_$flavour] $name]
-  set net [odb::dbNet_create $block "eco_q_[llength $::new_registers]"]
+  set net [odb::dbNet_create $block "${::prefix}_q_[llength $::new_registers]"]
   [$inst findITerm QN] connect $net
   lappend ::new_cells $inst
   lappend ::new_registers [list $inst $siblings]
@@ -393,7 +396,7 @@ proc scan_link {driver load} {
   set from [centre [[$driver getInst] getBBox]]
   set to [centre [[$load getInst] getBBox]]
   if {[span $from $to] < 40 * [$block getDbUnitsPerMicron]} { return }
-  set name eco_scan_buffer_[llength $::scan_buffers]
+  set name ${::prefix}_scan_buffer_[llength $::scan_buffers]
   set buffer [odb::dbInst_create $block [eco_master BUFx2_ASAP7_75t_L] $name]
   set net [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect [$load getNet]
@@ -480,7 +483,7 @@ foreach net [$block getNets] {
   if {$driver eq "" || [llength $loads] < 2} continue
   set slack [get_property [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
   if {[llength $loads] < 3 && ($slack eq "" || $slack eq "INF" || $slack > 150)} continue
-  set name eco_split_[llength $splits]
+  set name ${::prefix}_split_[llength $splits]
   set buffer [odb::dbInst_create $block [eco_master BUFx2_ASAP7_75t_L] $name]
   set output [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect $net
