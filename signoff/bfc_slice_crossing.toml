@@ -90,6 +90,16 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_cdc.u_ring_rst_sync*", "u_cdc.cnt_settle*",
   # swept cells: begin
+  "_42775_", "_42776_", "_42778_", "_42779_", "_42782_", "_42784_", "_42785_", "_42786_",
+  "_42787_", "_42788_", "_42789_", "_42790_", "_42791_", "_42792_", "_42793_", "_42794_",
+  "_42795_", "_42796_", "_42797_", "_42798_", "_42799_", "_42800_", "_42801_", "_42802_",
+  "_42803_", "_42806_", "_42807_", "_42808_", "_42809_", "_42810_", "_42811_", "_42812_",
+  "_42813_", "_42814_", "_42815_", "_42816_", "_42817_", "_42818_", "_42819_", "_42820_",
+  "_42821_", "_42822_", "_42823_", "_42824_", "_42825_", "_42828_", "_42829_", "_42830_",
+  "_42831_", "_42832_", "_42833_", "_42834_", "_42835_", "_42836_", "_42837_", "_42839_",
+  "_42840_", "_42841_", "_42842_", "_42843_", "_42844_", "_42846_", "_42847_", "_42848_",
+  "_42849_", "_42850_", "_42857_", "_42859_", "_42861_", "_42862_", "_62405_", "_62406_",
+  "_62407_", "_62408_", "_62410_", "place10423", "place10499",
   # swept cells: end
 ]
 reason = "the two flops of the synchronizer of ring_rst_n in the clk domain and the two new bits of the counter sender's wait are new sinks of a clock net of the crossing's register group, and the gates that drove only the replaced D inputs are removed; every other cell of ECO 1 keeps its place, and every other clock sink, clock cell and clock wire is that of ECO 1"
