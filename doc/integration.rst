@@ -142,9 +142,13 @@ abstract SRAM views.
 The chip takes the slice through the views that ``make views`` writes into
 ``build/views`` from the routed database. The LEF abstract and the three
 Liberty files are also committed, and sign-off holds them equal to the ones
-just built: those of release 1.1 under ``views/``, and those of release 1.2
+just built: those of release 1.1 under ``views/``, those of release 1.2
 (change 1, made as an ECO) under ``eco/views/``, which ``make eco-signoff``
-writes into ``build/eco/views`` from the ECO's final database. The ECO left
+writes into ``build/eco/views`` from the ECO's final database, and those of
+release 1.3 (the reset mend, ECO 2) under ``eco/crossing/views/``, which
+``make crossing-signoff`` writes into ``build/crossing/views``. Release 1.3
+is the slice to integrate; its views differ from those of 1.2 as section
+6.5 gives. The ECO left
 the ports, pins, pin order, outline and every cell of 1.1 where they were,
 so the GDS, LEF, pin order and SDC are made the same way for both; the
 netlists, parasitics, Liberty files and clock-tree reports differ. Every
@@ -310,6 +314,14 @@ path was not read. The other figures moved by 2.8 ps at most. The sign-off
 command's timing of the port budgets passes with them
 (runs/release-1.2.rst).
 
+Release 1.3 moved the setup and hold figures of the groups by at most
+1.9 ps, but the latest output arrivals grew, those of the beams by 13.4 ps
+at SS (730.8 ps) and 17.2 ps at FF (488.9 ps), and those of the samples and
+weights by 1.6 to 5.5 ps (runs/crossing-1.rst). The paths behind them were
+not read. The sign-off command's timing of the port budgets passes with
+them. ``ring_rst_n`` now also reaches a ``clk`` synchronizer, inside the
+same ``set_max_delay`` of 941 ps.
+
 The hold figures of the ``clk`` ports are large because the slice's own
 insertion lies between its pin and its port registers. This is why the
 facing flops should be clocked near the slice's mean internal arrival, as
@@ -372,16 +384,19 @@ are estimates, because the kit's SRAM views are abstract.
 9. Open items
 =============
 
-The slice is signed off at release 1.2, commit 169ce50
-(doc/release-1.2.rst): one run from a clean checkout built the base of
-1.1, ran the ECO of change 1 and passed the sign-off command on the ECO's
-configuration, the ``[frozen]`` checks against 1.1 included, and every
-project script, the clock check included (306 / 56 ps at SS, 239 / 60 ps
-at FF, against 350 / 80 ps). None of the specification's limits is open.
-Release 1.1 (commit 9c5f670, doc/release-1.1.rst) stays signed off as its
-base. Release 1.0 (commit fc2325e) missed the clock check and was not
-signed off. The weaknesses that stand are listed in the release notes of
-1.2 and 1.1, section 6 and section 5. One more was found after the release
-of 1.2: the counter crossing's wait after a ``clk`` reset holds only for
-``ring_clk`` at 80 MHz or faster, which sets the lower end of the range in
-*bfc_slice interface*, sections 1 and 7 (runs/interface-probe.rst).
+Release 1.3 (doc/release-1.3.rst) is release 1.2 with the reset mend of
+the crossings, made as a second ECO. It passed the sign-off command and
+every project script in run crossing-1 (runs/crossing-1.rst), the clock
+check included (306 / 56 ps at SS, 239 / 60 ps at FF, against 350 / 80
+ps), but that run was made in the working build folder, and no release run
+from a clean checkout has been made. None of the specification's limits is
+open. Release 1.2 (commit 169ce50, doc/release-1.2.rst) was signed off by
+its release run and holds fault F1, which 1.3 mends: after overlapping
+resets it could keep a configuration that the ring reset had withdrawn.
+Release 1.1 (commit 9c5f670, doc/release-1.1.rst) stays signed off as the
+base of both. Release 1.0 (commit fc2325e) missed the clock check and was
+not signed off. The weaknesses that stand are listed in the release notes
+of 1.3, 1.2 and 1.1, sections 6, 6 and 5. The lower end of the ``ring_clk``
+range, 80 MHz, comes from the counter crossing's wait after a ``clk`` reset
+(*bfc_slice interface*, section 7); no bench run uses a ``ring_clk`` slower
+than 4.0 ns.

@@ -103,6 +103,9 @@ eco 7 (sign-off)       0f30472   GDS          +0.3       0         +7.8        0
 rel. 1.2 (routed)      169ce50   ECO route    -40.7      -169.0    +8.4        \-        0       \-
 rel. 1.2 (Vt swaps)    169ce50   ECO repair   +1.5       0         +7.8        \-        \-      \-
 rel. 1.2 (sign-off)    169ce50   GDS          +0.3       0         +7.8        0         0       5,548.6
+crossing-1 (routed)    01b8bc0   ECO route    +2.2       0         +7.8        \-        0       \-
+crossing-1 (Vt swaps)  01b8bc0   ECO repair   +2.2       0         +7.8        \-        \-      \-
+crossing-1 (sign-off)  01b8bc0   GDS          +0.5       0         +7.8        0         0       5,551.3
 =====================  ========  ===========  =========  ========  ==========  ========  ======  ==========================
 
 The eco rows are the ECO of change 1 on the routed base (runs/eco-1.rst
@@ -117,3 +120,9 @@ sign-off row is the sign-off command with every group. The rel. 1.2 rows
 are the release run of 1.2 (runs/release-1.2.rst), a clean checkout of
 169ce50 through ``make eco-signoff`` and ``--release``, SIGNOFF PASS with
 every project script passing; its figures equal run 7's.
+
+The crossing-1 rows are ECO 2, the reset mend of the crossings, on the final
+database of ECO 1 (runs/crossing-1.rst), in the working build folder that
+started empty: the route and Vt rows are the flow's OpenRCX figures, the
+sign-off row the sign-off command's with every group (SIGNOFF PASS). It is
+not a release run.

@@ -13,6 +13,21 @@ bfc_slice,setup_slack_ns,0.010581
 bfc_slice,synth_cells,34685
 bfc_slice,timed_endpoints,21746
 bfc_slice,wire_length_um,826124
+bfc_slice-crossing,bench_short_symbol_cycles,4608
+bfc_slice-crossing,bench_symbol_cycles,27648
+bfc_slice-crossing,cell_area_um2,5551.26
+bfc_slice-crossing,core_area_um2,58219.7
+bfc_slice-crossing,die_area_um2,59296.2
+bfc_slice-crossing,excepted_endpoints,230
+bfc_slice-crossing,exceptions,15
+bfc_slice-crossing,hold_slack_ns,0.007815
+bfc_slice-crossing,max_delays_ns,0.941
+bfc_slice-crossing,period_ns,0.941
+bfc_slice-crossing,power_mw,166.084
+bfc_slice-crossing,setup_slack_ns,0.000524
+bfc_slice-crossing,synth_cells,34999
+bfc_slice-crossing,timed_endpoints,21849
+bfc_slice-crossing,wire_length_um,832888
 bfc_slice-eco,bench_short_symbol_cycles,4608
 bfc_slice-eco,bench_symbol_cycles,27648
 bfc_slice-eco,cell_area_um2,5548.56

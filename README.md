@@ -10,39 +10,42 @@ covers 18 PRBs per symbol with 8 lanes, and holds 19 SRAM macros: nine
 banks. A byte-wide register ring on its own clock (up to 250 MHz) carries the
 configuration and counters.
 
-![Routed slice](runs/release-1.2.png)
+![Routed slice](runs/crossing-1.png)
 
-The routed slice of release 1.2, from its release run (runs/release-1.2.rst,
-picture runs/release-1.2.png, `make eco-picture`): the placed cells of 1.1
-with the ECO's new cells and the nets that it routed again drawn over them.
-Weight banks stand in four columns at the west and east edges, their upper
-banks turned over, and one at the south centre; sample banks centre-west,
-compressor banks centre-east, logic in the centre. The picture of the
-release run of 1.1 with its clock tree is runs/release-1.1.png.
+The routed slice of ECO 2 (runs/crossing-1.rst, picture
+runs/crossing-1.png, `make crossing-picture`): the placed cells of 1.2 with
+the cells that ECO 2 added and the nets that it routed again drawn over
+them. Weight banks stand in four columns at the west and east edges, their
+upper banks turned over, and one at the south centre; sample banks
+centre-west, compressor banks centre-east, logic in the centre. The
+pictures of the release runs of 1.2 and 1.1 are runs/release-1.2.png and
+runs/release-1.1.png.
 
 ## Status
 
-The slice is **signed off at release 1.2**, commit 169ce50
-(doc/release-1.2.rst). Release 1.2 is release 1.1 with change 1, a PRB
-count per slice (ring register PRB_COUNT, spec section 11 and *bfc_slice
-interface*), made as a functional ECO on the routed database of 1.1
-without a new placement or clock tree (`flow/eco.mk`, runs/eco-1.rst to
-runs/eco-3.rst). One run from a clean checkout of 169ce50 with an empty
-build folder (runs/release-1.2.rst) built the base of 1.1, ran the ECO and
-passed every step of `make eco-signoff`: the recorded sign-off run on the
-ECO's configuration read SIGNOFF PASS (31 groups, the locked limits
-compared and the `[frozen]` checks against the final database of 1.1
+The slice with the reset mend of the crossings, **release 1.3**, passed the
+sign-off command in run crossing-1 (runs/crossing-1.rst, commit 01b8bc0,
+doc/release-1.3.rst): the recorded sign-off run on
+the configuration of ECO 2 read SIGNOFF PASS (31 groups, the locked limits
+compared and the `[frozen]` checks against the final database of 1.2
 passing), the views that it built equal the committed ones under
-`eco/views`, and every project script passed, the clock check included
-(306 / 56 ps at SS and 239 / 60 ps at FF against 350 / 80 ps, with the 22
-new sinks). `signoff run signoff/bfc_slice_eco.toml --release` at that
-commit then read SIGNOFF PASS (32 groups). The files of 169ce50 outside
-`runs/`, `doc/` and this README are those of 0f30472, and the commits
-after 169ce50 change only `runs/`, `doc/` and this README. The figures of
-the release 1.2 table come from that run.
+`eco/crossing/views`, the project's scripts passed, the clock check
+included (306 / 56 ps at SS and 239 / 60 ps at FF against 350 / 80 ps), and
+the crossing proof and its self-test passed. It is not yet a release run from a
+clean checkout, which is open (Open items). Release 1.3 is release 1.2 with
+ECO 2, the mend of fault F1: with both resets overlapping, 1.2 could keep a
+configuration that the ring reset had withdrawn, at power-up a PRB count
+outside 1 to 18 (spec section 11.2, *bfc_slice interface* section 7). ECO 2
+is patched into the final database of 1.2, which is itself ECO 1 (change
+1) on the database of 1.1, without a new placement or clock tree.
+
+Release 1.2 (commit 169ce50, doc/release-1.2.rst) was signed off by its
+release run and is the base of ECO 2; it holds fault F1. In run
+crossing-1 its ECO ran twice with the same final netlist and DEF, and its
+rebuilt views equal the committed ones of 1.2 under `eco/views`.
 
 Release 1.1 (commit 9c5f670, doc/release-1.1.rst) stays signed off as
-the base of 1.2: `rtl/`, the flow's stage inputs and
+the base of 1.2 and 1.3: `rtl/`, the flow's stage inputs and
 `signoff/bfc_slice.toml` are still those of 1.1, so `make final` builds
 the database of 1.1; the release run of 1.2 rebuilt it with the same final
 netlist and DEF, byte for byte. Its release run (one
@@ -179,6 +182,57 @@ sign-off command's groups on the ECO's configuration.
 | Views | equal to the committed ones | pass | pass (`rebuilt`, against `eco/views`) | met |
 | ECO stages after synthesis, 8 threads | under 1 hour | \- | 18.8 min (route 11 min, one try) | met |
 
+## Reset mend and release 1.3
+
+ECO 2 mends fault F1 (doc/design_review.rst, spec section 11.2). The core
+holds its configuration acknowledge high through its own reset and while
+`ring_rst_n` is low, which it samples through a new synchronizer, so it
+takes only a bundle whose request rises after both; the counter sender
+waits 63 cycles after a core reset, in place of 15, so that the ring has
+closed any counter request that the reset cut short. The change is
+`eco/crossing.patch` (RTL, bench case `rst_overlap`, crossing proof
+harness), applied after `eco/prb_count.patch`, so the sources of ECO 2 are
+those of 1.2 with the mend (`make crossing-src`, `build/crossing/src`).
+`make crossing-final` runs the same ECO stages as ECO 1 in the flow
+variant `crossing`, with the final database of ECO 1 as its base, and
+`make crossing-signoff` runs the sign-off of `signoff/bfc_slice_crossing.toml`
+(the base's locked limits, `[frozen]` against the final database of ECO 1,
+the same goals on rerouted nets and added cells, ten planted faults), the
+project's scripts, and the crossing proof with its self-test.
+
+The new case fails on the RTL of 1.2 and passes on the mend; the crossing
+proof (SymbiYosys, `make crossing-proof`) shows the configuration crossing
+takes no stale bundle for any order of the resets and any `ring_clk` from 80
+to 250 MHz (unbounded), and the counter crossing changes no word under a
+pending capture within 600 ticks (bounded); three planted faults of the mend
+each give a counterexample (doc/verification.rst, section 6).
+
+The figures of run crossing-1 (runs/crossing-1.rst), beside those of the
+release run of 1.2:
+
+| Figure | Limit or goal | Release 1.2 | Release 1.3 (run crossing-1) | State |
+|---|---|---|---|---|
+| Whole sign-off, both modes, SS/TT/FF | SIGNOFF PASS | PASS, 31 groups (32 with `--release`) | PASS, 31 groups (`--release` not run) | met |
+| `[frozen]` against the final database of 1.2: ports, pins, pin order, outline, placement, clock tree | unchanged | \- | 7 of 7 items (4 new sinks and 77 swept cells listed under `except`) | met |
+| Bench, 12 runs, with `rst_overlap` | all pass | 16 of 16 items | 16 of 16; cycles per symbol 27,648, at 3 PRBs 4,608 | met |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | met |
+| Mutants | 85% of 30, 70% of 20 | 90%, 80% | 90%, 80% (survivors of 1.2) | met |
+| Faults under `[[fault]]` | each caught | 9 of 9 | 10 of 10 | met |
+| Crossing proof (own script), self-test | pass; three faults fail | \- | C1, C2 unbounded, K1 to 600 ticks, exact and metastable; 3 of 3 faults fail | met (K1 bounded) |
+| Equivalence, RTL check, gate-level bench | pass | pass; 24 of 24 | pass; 24 of 24 | met |
+| Setup at SS | 0 ps | +0.27 ps | +0.52 ps (`smp_valid` to `u_ibuf.prb[4]`) | met, thin |
+| Hold at FF | 0 ps | +7.8 ps | +7.8 ps | met |
+| Nets rerouted | at most 430 (1% of 43,000) | 411 | 257 (180 routed, 77 swept) | met |
+| Cells added | at most 400 | 227 | 95 (77 swept) | met |
+| Clock insertion / skew, SS and FF (own script) | 350 / 80 ps | 306 / 56, 239 / 60 ps | 306 / 56, 239 / 60 ps (3,667 sinks); `ring_clk` 78 / 11 ps at SS | met |
+| Hold buffers, SLVT (own scripts) | 10%, 28% | 1.69%, 3.27% | 1.69%, 3.35% | met |
+| Scan shift, floorplan check, four-state (own scripts) | pass | pass | 9 chains (457/455/453/107), floorplan check, 0 of 9,720 unknown | met |
+| Static IR drop (assumed bumps), power | 3% per rail | 2.54% / 1.95%, 166.07 mW | 2.53% / 1.95%, 166.08 mW | met |
+| DRC, routing rules, LVS | clean | pass | pass | met |
+| Liberty abstract against the slice (own script) | within 2 ps | 918 arcs, 0.00 ps | 918 arcs at SS and FF, 0.00 ps | met |
+| Views | equal to the committed ones | pass | pass (`rebuilt`, against `eco/crossing/views`) | met |
+| ECO stages after synthesis, 8 threads | under 1 hour | 18.8 min | 20.2 min (route 12.2 min, two tries) | met |
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -246,43 +300,64 @@ stage 4, after 4 h 24 min for the base from an empty build folder.
 `make eco-signoff` then runs the ECO's sign-off and scripts, `make
 eco-except` writes the swept cells into the ECO's `[frozen]` table after a
 new patch, and `make eco-picture` draws the new cells and rerouted nets.
+The `crossing-*` targets (`crossing-src`, `crossing-final`,
+`crossing-views`, `crossing-views-update`, `crossing-signoff`,
+`crossing-except`, `crossing-picture`, `crossing-proof`,
+`crossing-proof-selftest`) do the same for ECO 2 on the final database of
+ECO 1, which `make crossing-final` builds first. In run crossing-1 the stages
+of ECO 2 after synthesis took 20.2 minutes on 8 threads, and the sign-off
+steps about 35 minutes with the proof beside them. Two make commands that
+write the same ECO's sources must not run at the same time: the sources
+are written afresh into one folder.
 
 ## Open items
 
 For release 1.1, none of the specification's limits is open, and
-`signoff/pending` holds no row for `signoff/bfc_slice.toml`.
+`signoff/pending` holds no row for `signoff/bfc_slice.toml`. For release
+1.2, none is open either, and it holds no row for
+`signoff/bfc_slice_eco.toml`; release 1.2 holds fault F1, which 1.3 mends.
 
-For release 1.2 (change 1), none of the specification's limits is open,
-and `signoff/pending` holds no row for `signoff/bfc_slice_eco.toml`. What
-stands (doc/release-1.2.rst, section 6):
+For release 1.3 (ECO 2), none of the specification's limits is open, and `signoff/pending` holds no row for `signoff/bfc_slice_crossing.toml`. What stands:
 
-- setup at SS is met by 0.27 ps on the framing path from `smp_valid` into
-  `u_ibuf.prb[4]`, whose data path and capturing register are all SLVT
-  after the repair stage: no flavour swap is left on it, and more margin
-  would need its cells placed or sized again;
-- 6 of the 668 clock nets have new wires, each a leaf net that gained a
-  new flop; the route released no held net;
-- the three cases of 1.1 that read every ring address (`ring`, `rst_ring`,
-  `rst_both`) now expect 0x12 at address 7, which the change defines, so
-  they are not byte for byte the tests of 1.1 (doc/verification.rst,
-  section 5.1);
-- a metal-only form of the change would need spare cells that the base
-  does not hold: 22 scan flops and about 60 gates in each of three groups
-  beside the ring node, the crossing and the input buffer
-  (runs/eco-1.rst), to be placed in the block's next full run;
-- the CI run takes about 28 minutes on this machine (1,662 s for 169ce50)
-  against the 20 that it aims at; in the run of b29a3e0 the ECO's mutants
-  were most of its ECO part;
-- a release run rebuilds the base of 1.1 from an empty build folder,
-  which took 4 h 24 min of its 5 h 30 min.
-- after a `clk` reset the counter crossing waits 15 cycles before its
-  first request, which is long enough only for `ring_clk` at 80 MHz or
-  faster. The interface gives `ring_clk` as 80 to 250 MHz and asks a
-  stopped clock to run again before the other domain's reset input rises.
-  Below 80 MHz a minimum-length `clk` reset can leave a mixed counter copy
-  until the next refresh (runs/interface-probe.rst). No testbench run uses
-  a slower `ring_clk`, and the rule for stopped clocks rests on reading
-  `bfc_cdc` only.
+- no release run from a clean checkout has been made for 1.3. Run
+  crossing-1 built the base of 1.1, ECO 1 and ECO 2 from synthesis in the
+  working build folder, which started empty, with the flow and sign-off
+  files of commit 01b8bc0, but documents changed during the run, and
+  the proof ran on a copy of the sources outside make (runs/crossing-1.rst);
+  `signoff run signoff/bfc_slice_crossing.toml --release` has not been run.
+  A release run takes about 5 h 40 min from an empty build folder;
+- the counter crossing's part of the proof (K1) is a bounded result, 600
+  ticks from power-up, which covers the first core reset and its wait but
+  not a second core reset that cuts a later request; PDR did not decide it
+  in ten minutes (doc/verification.rst, section 6.2);
+- two parts of the mend, the acknowledge held while `ring_rst_n` is low and
+  the 63-cycle counter wait, can fail only at phases and `ring_clk` rates
+  that the bench does not reach, so their faults are planted in the proof's
+  self-test and not under `[[fault]]`; no bench run uses a `ring_clk`
+  slower than 4.0 ns;
+- two bench runs were packed into others to add the new case within the
+  sign-off's twelve runs: `rst_ring` now follows `rst_both` and `protocol`
+  follows `saturate`, after a restart of the slice (doc/verification.rst,
+  section 6.1); the power-up part of `rst_overlap` runs at edges 0 and 1
+  with two chosen seeds, and edges 2 and 3 only in the seed sweep of the run
+  record;
+- setup at SS is met by 0.52 ps (1.2: 0.27 ps) on the framing path from
+  `smp_valid` into `u_ibuf.prb[4]`, whose data path and capturing register
+  are all SLVT: no flavour swap is left on it, and more margin would need
+  its cells placed or sized again;
+- a metal-only form of either change would need spare cells that the base
+  does not hold (runs/eco-1.rst), to be placed in the block's next full run;
+- the CI run takes about 25 to 28 minutes on this machine against the 20
+  that it aims at, most of its second part in the mutants of ECO 2; the
+  crossing proof is not in CI;
+- the rule for stopped clocks during the other domain's reset (*bfc_slice
+  interface*, section 7) rests on reading `bfc_cdc` and on the proof, whose
+  clocks never stop.
+
+The items of release 1.2 that stand (doc/release-1.2.rst, section 6): the
+three cases of 1.1 that read every ring address expect 0x12 at address 7,
+so they are not byte for byte the tests of 1.1 (doc/verification.rst,
+section 5.1).
 
 The weaknesses of 1.1 that stand (doc/release-1.1.rst, section 5):
 
