@@ -17,7 +17,8 @@ the start of the run. Stream inputs are driven at the falling edge of ``clk``
 and checked at the rising edge. ``ring_clk`` runs at 4.0 ns and drifts in
 phase against ``clk``, so the crossings meet every phase within a run. No run
 uses a slower ``ring_clk``, so the lower end of its range (interface, section
-1) rests on a simulation probe of the crossings (runs/interface-probe.rst).
+1) rests on the crossing proof of section 6.2, whose clocks range from 80 to
+250 MHz.
 
 The following table lists the runs. Together they take 10.2 s of simulation
 in Verilator. ``+verilator+rand+reset+2`` starts a run from random flop and
