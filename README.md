@@ -193,6 +193,8 @@ closed any counter request that the reset cut short. The change is
 `eco/crossing.patch` (RTL, bench case `rst_overlap`, crossing proof
 harness), applied after `eco/prb_count.patch`, so the sources of ECO 2 are
 those of 1.2 with the mend (`make crossing-src`, `build/crossing/src`).
+The patch's RTL is frozen at commit 320621f; later commits to it add only
+the proof's harness.
 `make crossing-final` runs the same ECO stages as ECO 1 in the flow
 variant `crossing`, with the final database of ECO 1 as its base, and
 `make crossing-signoff` runs the sign-off of `signoff/bfc_slice_crossing.toml`
