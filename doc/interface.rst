@@ -361,8 +361,7 @@ internal reset ends, the core comes out of both with the ring registers' reset
 values and its own PRB count of 18, and keeps them until the ring master
 writes. No configuration that the ring domain loaded before its reset is
 taken. At power-up ``rst_n`` must therefore rise at least two
-``ring_clk`` cycles after ``ring_rst_n`` falls. After a ``clk`` domain reset
-the counter copies show the counts from before it until the first refresh.
+``ring_clk`` cycles after ``ring_rst_n`` falls.
 
 After a ring-only reset the ring registers read their reset values while the
 core keeps its copy. The next GAIN write, committed OFFSET_HI write or accepted
@@ -414,7 +413,7 @@ Counters saturate at 255, ignore writes and clear only on a ``clk`` domain
 reset. They count in the ``clk`` domain, a protocol error or a dropped strobe
 within two cycles of it, and a read returns a copy at most 16 ``ring_clk``
 cycles old. While the ``clk`` domain is in reset the copy holds its last
-value, and it shows the cleared counters within 16 ``ring_clk`` cycles after
+value, and it shows the cleared counters within 20 ``ring_clk`` cycles after
 that reset ends.
 
 =======  ==============  ======  =====  =========================================

@@ -294,7 +294,7 @@ edges 0 to 3 passed, the in-operation part included (runs/crossing-1.rst,
 --------------------------
 
 No zero-delay run with ``ring_clk`` at 250 MHz can show two parts of the
-mend. The acknowledge held low while ``ring_rst_n`` is low matters only when
+mend. The acknowledge held high while ``ring_rst_n`` is low matters only when
 the ring side loads a bundle as its reset starts and the core leaves its own
 reset within about two cycles of that edge, which the bench reaches only by
 chance of phase. The counter sender's wait matters only when a synchronizer's
